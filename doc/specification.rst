@@ -1,0 +1,328 @@
+==============================
+Senna-SPM specification
+==============================
+
+Senna-SPM is the space-point and track duplicate-removal block of a barrel
+strip-tracker trigger ASIC. The chip serves one phi sector and carries one
+such block. Four point lanes remove duplicate space points found in the overlap
+zones between neighbouring sensor modules, and a track window removes track
+candidates that share too many clusters with a better candidate of the same
+trigger tower. The block is one flat hardened level, ``senna_spm``, built in
+sky130 on the approved subset of sky130_fd_sc_hd at 75 MHz, with eight
+512 x 32 SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8).
+
+The behaviour at the ports and registers is stated in the Senna-SPM interface
+document, which is the reference for the model and the testbench. This
+document gives the structure, pipeline, clocking, floorplan and power plan,
+and derives the main sizes and margins.
+
+1 Function
+==========
+
+1.1 Point lanes
+---------------
+
+Lane K takes stream K and handles layers 4K to 4K + 3. A point near a phi or z
+edge of its module lies in an overlap zone, where the neighbouring module can
+see the same particle. The lane decodes the zone into a 14-bit key that both
+modules at the edge give alike, reduces the key to a bucket, and looks the
+bucket up in a two-way store. A record of the other module within the phi and
+z windows marks the point as a duplicate and returns its mate's cluster ID.
+Otherwise the point is written as the newest record of its bucket.
+
+Corner points, which lie in both bands, take a key of their own that the four
+modules round the corner share. The outer edges of the sector (phi 0 low and
+phi 31 high) and of the barrel (eta 0 low and eta 31 high) are not overlap
+zones, because a 5-bit boundary number cannot tell boundary 0 from boundary 32.
+
+1.2 Bucket hash
+---------------
+
+The key is reduced modulo the primitive polynomial x^9 + x^4 + 1 (taps
+[9 4 0] in the notation of the final report of the non-cooperative DS-SS
+receiver project, section 1.1). A degree-13 key divided by a degree-9
+polynomial gives a 9-bit remainder, the bucket, and a 5-bit quotient, the zone
+tag. Because key = tag x p(x) + bucket over GF(2), bucket and tag give back
+the key. The remainder of a primitive polynomial spreads keys that differ in
+few bits over distant buckets, and each of the 512 buckets receives exactly 32
+keys. Because the polynomial has no term between x^4 and x^9, the quotient is
+the top five key bits and each remainder bit is an XOR of at most three key
+bits.
+
+1.3 Bucket store
+----------------
+
+Each lane has two SRAMs, one for each way. Port 1 reads and port 0 only
+writes. Way 0 always holds the newer record. A miss writes the point to way 0
+and the old way-0 record to way 1 at the same edge, through port 0 of both
+SRAMs. Freshness is kept by one valid flop per bucket (512 per lane), cleared
+in one cycle on a new event tag, on reset and when the lane is enabled. A
+record is current when its bucket flop and its own valid bit are set.
+
+1.4 Track window
+----------------
+
+The window holds the candidates of the last ``WINDOW_DEPTH`` cycles in flop
+slots indexed by cycle modulo depth. A newcomer is compared with every live
+resident of its tower. It is dropped when a matching live resident has a
+quality greater than or equal to its own, and otherwise drops every matching
+live resident. The drop marks sit outside the slot clock gates and only
+accumulate until the slot is reused.
+
+1.5 Ring node
+-------------
+
+The ring node is a register node on a daisy-chained ring clocked at 20 MHz.
+It holds shadow settings, a staging bank and the read path to the counter
+snapshot. Settings and snapshots cross to the clk domain through four-phase
+handshakes.
+
+2 Pipeline
+==========
+
+2.1 Point lane
+--------------
+
+The lane runs one point per cycle. Its stages are listed below, each ending in
+a register.
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+P0     Input register at the west edge
+P1     Zone decode, key, bucket and tag, SRAM read address, bucket flop read,
+       event clear
+P2     SRAM read, data registered at once (valid after the falling edge)
+P3     Forwarding from the two writes in flight, way compare, hit or miss,
+       write to port 0 of both ways, bucket flop set
+P4     Output word formed
+P5     Retiming toward the east edge
+P6     Output register at the east edge (output stage)
+=====  =====================================================================
+
+A point in P3 takes the bucket state left by the point one or two cycles ahead
+of it when they share the bucket, so consecutive points behave as if handled
+one at a time. When the bucket read in P1 equals the bucket written by the
+point in P3 at the same edge, port 1 is not enabled, because the macro's read
+during a write of the same row is not characterized, and the point later takes
+the forwarded state. A clear of the bucket flops blocks forwarding across it
+and drops the writes still in flight from before it.
+
+2.2 Track window
+----------------
+
+The window stages are listed below.
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+C0     Input register at the west edge
+C1     Compare with every slot of the tower and, through a bypass, with the
+       candidate in C2. Register the match and quality-order vectors
+C2     Decide the newcomer, mark dropped residents, write the slot
+X      Read the slot at the pointer through a one-hot mux, register
+O      Output register at the east edge (output stage)
+=====  =====================================================================
+
+The loop from the drop marks through the C2 decision back to the marks is one
+cycle long. It holds an AND of the registered vectors with the live marks, an
+OR reduction over the depth and the mark update.
+
+2.3 Latencies
+-------------
+
+A point passes seven registers (P0 to P6), so its latency is 7 cycles, the
+largest the requirements allow. A candidate is written at the end of C2, two
+edges after C0, and leaves when its slot is reused ``WINDOW_DEPTH`` edges
+later. The exit read and the output register add two edges, so its latency is
+``WINDOW_DEPTH`` + 4 cycles, 28 at a depth of 24, against the limit of
+``WINDOW_DEPTH`` + 6.
+
+2.4 Window depth and tower rate
+-------------------------------
+
+The depth is planned at 24 and accepted from 16 to 32. It is set at the first
+synthesis to bring the cell count nearest 34,000. The tower rate is the core
+clock divided by the depth, 3.125 MHz at 24.
+
+2.5 Event-length limit
+----------------------
+
+The lane clears its bucket flops when the event tag of a point differs from
+the last tag it saw. The tag has 8 bits, so a lane that receives no point at
+all for exactly a multiple of 256 events sees an equal tag and keeps the old
+records current. At one event per tower and with points in every event this
+never happens. A source that can leave a lane silent for 256 events must send
+a point of the new event first, which clears the lane.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below.
+
+============  ============  ==============  ==============  =====================
+Clock         Port          Mode func       Mode shift      Reaches
+============  ============  ==============  ==============  =====================
+``clk``       ``clk``       13.333 ns       40 ns           lanes, window, SRAMs,
+                                                            counters, settings
+``ring_clk``  ``ring_clk``  50 ns           not used        ring node
+============  ============  ==============  ==============  =====================
+
+In mode shift the clock mux ``u_ring_clock_mux`` feeds the ring node from
+``clk``, so one clock shifts every chain and no lockup element is needed.
+Uncertainty is 0.4 ns for setup and 0.05 ns for hold in both modes.
+
+3.2 Crossings
+-------------
+
+Only three kinds of signal cross between ``clk`` and ``ring_clk``. Single-bit
+requests, acknowledges, the staging-valid flag and the core-ready flag pass
+through two-stage synchronizers (``sync_2ff``). The staging bank enters the
+working registers, and the snapshot bank enters the ring read reply, as held
+data whose load follows a synchronized handshake. The resets pass only through
+``reset_sync``. Each crossing path has a maximum delay of one ``clk`` period in
+the constraints.
+
+3.3 Resets
+----------
+
+Each reset asserts asynchronously and releases through ``reset_sync`` in its
+own domain. In scan mode ``scan_mode`` bypasses both synchronizers so that the
+tester controls reset. The staging bank has no reset at all, so neither a ring
+write nor ``ring_rst_n`` can change it while the clk domain may copy it. A
+separate staging-valid flag, reset by the ring reset, tells the core whether
+the bank holds an apply.
+
+The minimum reset lengths follow from the handshakes. The core reset must
+last 8 ``ring_clk`` cycles (400 ns) for the ring node to see the reload
+request (two synchronizer stages), close a transfer that the reset broke
+(up to four cycles) and raise the reload (one cycle), with margin. The
+ports then open at a fixed edge, the 6th ``clk`` edge after release: two
+edges of ``reset_sync``, two of the request synchronizer, one for the copy.
+The ring reset must last 4 ``ring_clk`` cycles (200 ns) and 8 ``clk`` cycles,
+so that the clk side has answered and released an abandoned request (at most
+six ``clk`` cycles) before the ring side starts a new transfer.
+
+3.4 Modes
+---------
+
+Mode func holds ``scan_mode`` and ``scan_en`` at 0. Mode shift holds both at
+1, with every clock gate open through its test enable. Full scan is stitched
+into eight chains from ``scan_in`` on the west edge to ``scan_out`` on the east
+edge, ordered by location, with lengths within 10% of each other. Flops are
+swapped for scan flops after the floorplan and stitched after the first global
+placement. No chain ends on the first stage of a synchronizer.
+
+3.5 Clock gating
+----------------
+
+Every pipeline data register, every window slot, the bucket flops in groups
+of 32 and every counter bank are clocked through ``clock_gate`` (sdlclkp_4)
+with the stage's load condition as enable and ``scan_en`` as test enable.
+Valid flags, drop marks and handshake flops stay on the free clock.
+
+4 Memories and wrappers
+=======================
+
+The eight SRAMs sit behind ``sram_512x32``, clock gates behind
+``clock_gate``, the scan clock mux behind ``clock_mux``, and synchronizers
+behind ``sync_2ff`` and ``reset_sync``. Read data leaves an SRAM 0.38 to
+0.53 ns after the falling edge in its typical-only model, so every SRAM figure
+here is an estimate. At 13.333 ns the data therefore has about 6.1 ns to reach
+its register, less uncertainty and derate. The SRAM Liberty limits the slew
+on address, mask, data and select inputs to 0.04 ns, which no cell meets. The
+flow uses a run-time copy of the view without that limit, the constraints set
+the transition limit on those pins, and the sign-off configuration lists them
+as macro pin exceptions. The SRAM abstract has no antenna figures, so the flow
+adds a gate area to each input pin in a run-time copy of the LEF.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+Utilization counts cells, taps and macros over the core. The eight SRAMs
+cover 8 x 683.1 x 416.54 um, or 2.276 mm2. With about 0.45 mm2 of cells at a
+starting utilization of 45%, the core is (2.276 + 0.45) / 0.45 = 6.06 mm2,
+which at twice as wide as tall is 3.48 x 1.74 mm. The outline is fixed at RTL
+freeze from the measured cell area.
+
+5.2 Macros and street
+---------------------
+
+The SRAMs stand in two rows of four. Lane K uses column K, counted from the
+west, with way 0 in the north row in orientation MX (DEF FS) and way 1 in the
+south row in orientation R0 (DEF N). Both port-1 data edges then face a
+central street, which holds all logic. Each SRAM keeps a 40 um channel to the
+core edge for its port-0 data, mask and address pins, and the columns are 80
+um apart for the side pins of both ports. The street is 1740 - 2 x (40 +
+416.54) = 827 um high on the planned outline. Rows are cut in the channels and
+gaps, which carry routing only.
+
+The four columns take 4 x 683.1 + 3 x 80 = 2972 um, which leaves about 250 um
+at each end of a 3.48 mm core. Input registers sit at the west end of the
+street and output registers at the east end. The lanes run along the SRAM
+edges, and the track window takes the middle of the street. The clock and
+ring pins enter through the north gap between columns 1 and 2, beside the
+ring node.
+
+5.3 Routing and power
+---------------------
+
+Signals route on met1 to met4. The grid has met1 rails, met4 straps over the
+street, and met5 straps over the whole core, which join the SRAM rings and
+carry the block's supply pins for the chip's straps. Static IR drop must stay
+under 3% per rail, with 8 mW assumed for each SRAM because the macros have no
+power model.
+
+6 Budgets
+=========
+
+6.1 Ports
+---------
+
+The port budgets count from the mean clock arrival at the registers, with
+sky130_fd_sc_hd__buf_4 driving every input and 20 fF on every output. They are
+listed below.
+
+=========================  =====  ===============  ================
+Ports                      Mode   Input delay, ns  Output delay, ns
+=========================  =====  ===============  ================
+``pt*_in_*``               func   0 to 5.3
+``cand_in_*``              func   0 to 6.7
+``pt*_out_*``,             func                    0 to 6.0
+``cand_out_*``
+``scan_*``                 func   0 to 5.3         0 to 6.0
+``ring_*``                 func   0 to 25          0 to 25
+all                        shift  0 to 20          0 to 20
+=========================  =====  ===============  ================
+
+A point input has 13.333 - 5.3 - 0.4 = 7.6 ns to reach its input register, and
+a candidate 6.2 ns, so both input registers sit at the west edge. An output
+has 13.333 - 6.0 - 0.4 = 6.9 ns from its register, so the output registers sit
+at the east edge.
+
+6.2 Internal paths
+------------------
+
+The tight paths are the window compare in C1 (96 cluster bits fanned out to
+every slot, the sharing count and the quality compare), the bucket flop read
+in P1 (a 512-to-1 selection after the decode and hash), and the SRAM read
+data, which has half a cycle. Placed timing at the slow corner, with scan
+flops, clock gates, 5% OCV and the uncertainty, must reach a worst slack no
+worse than -0.67 ns before the flow goes on to the clock tree.
+
+7 Verification
+==============
+
+The reference model (``tb/senna_model.sv``) is written from the interface
+document in transaction terms. The self-checking testbench drives the ports,
+acts as ring master and checks every output cycle against the model. One of
+its runs is a sustained workload of four points and one candidate per cycle,
+which measures the rates and latencies and gives the activity for power.
+Directed runs cover each finding of the design review. The block is one flat
+level, so its own timing at sign-off is the flat timing of the design.
