@@ -33,8 +33,8 @@ R6     serious   At full load the scrubber never ran and old  One valid flop per
                  records matched new points                   event, on reset and on lane enable              40 events with repeated keys
 R7     serious   Working registers after a core reset alone   Defaults at reset, then a reload of the last    ``test=resets``: configure, apply, core
                  were either wrong or unknown                 apply before any item is accepted (S4)          reset alone in mid-traffic
-R8     serious   A ring reset just before the copy gave a     The staging bank has no reset, and a separate   ``test=resets``: ring reset in each cycle
-                 mix of old and default settings              staging-valid flag is synchronized on its own   of an apply and a snapshot
+R8     serious   A ring reset just before the copy gave a     The staging bank changes only while no          ``test=resets``: ring reset in each cycle
+                 mix of old and default settings              transfer is open (T4)                           of an apply and a snapshot
 R9     serious   A tower with idle cycles could span more     Every candidate of a tower arrives within the   ``test=window``: candidate at the contract
                  than the depth, and a pair was never met     depth of its start, later ones are counted      edge and one cycle past it
 R10    serious   Only the written slot was clocked, so a      Drop marks outside the slot clock gates         ``test=window``: a newcomer drops each
@@ -77,4 +77,42 @@ S5     serious   The last two points of an event, a           Writes in flight a
                  the next event cleared the store
 S6     minor     A read reply had no room for the busy bit    Busy is in STATUS. A counter read that cannot   ``test=ring``: counter reads while busy and
                  beside 16 bits of counter data               be answered leaves unanswered as op 2           while the core is in reset
+=====  ========  ===========================================  ==============================================  ==========================================
+
+3 Third round
+=============
+
+The third round read the plan after the second round's fixes. Its findings are
+listed below.
+
+=====  ========  ===========================================  ==============================================  ==========================================
+ID     Severity  Failing case                                 Fix                                             Covered by
+=====  ========  ===========================================  ==============================================  ==========================================
+T1     serious   With depth 24 and threshold 1, a start S     C1 masks the slot after the pointer, which      ``test=window``: S, 23 idle cycles, then a
+                 and a violating candidate V at S + 24 met    holds the arrival of D cycles before, and the   late candidate, and one a cycle later
+                 in C1, because the slots still held ages D   bypass stands in for the slot at the pointer
+                 and D + 1, so V was dropped
+T2     serious   A reload during a core reset made busy       Every write is taken. Shadows change only the   ``test=ring`` and ``test=resets``: APPLY
+                 refuse APPLY and settings writes, and the    shadows, and an APPLY or SNAPSHOT written       during a core reset and right after a STATUS
+                 master could not see the refusal             while busy waits for the open transfer          read showing busy clear
+T3     serious   A core reset cleared the snapshot bank       The snapshot bank has no reset. The reload      ``test=resets``: counter reads across a core
+                 while the ring side, not yet told, still     copies the cleared counters into it, and the    reset, both halves
+                 answered counter reads with mixed bits       ring side's core-ready flag is reset at once
+                                                              by the core reset
+T4     serious   A staging-valid flag with its own            No staging-valid flag. The staging bank is      ``test=resets``: ring reset in each cycle of
+                 synchronizer could arrive a cycle after      loaded with the defaults at the first ring      an apply
+                 the request, and the core loaded defaults    edge after a ring reset, when no transfer is
+                                                              open
+T5     minor     A ring reset released shortly before the     The fixed edge needs ``ring_rst_n`` high for    ``test=resets``: both resets together
+                 core reset delayed the first accepting edge  the last 8 ring cycles of the core reset. The
+                 beyond the stated one                        bound otherwise counts from the later release
+T6     minor     The greedy rule departs from a literal       Not adopted. The requirements ask that a kill   ``test=window``: R1, R2, N case
+                 pairwise reading: with R1 (q5), R2 (q9)      be visible to the next candidate, so a dropped
+                 and N (q7), N shares one layer with each,    candidate is out of the comparison. N is a
+                 and R1 is kept although N had the higher     duplicate of R2 and must not remove a distinct
+                 quality                                      track
+T7     minor     A depth chosen from the cell count moves     Not adopted. The requirements set the depth     Cell counts per depth in runs/
+                 the latency and the tower contract           from the first synthesis within 16 to 32. The
+                                                              interface takes it from the package, and the
+                                                              bench reads it there
 =====  ========  ===========================================  ==============================================  ==========================================

@@ -230,8 +230,9 @@ the new setting throughout.
 4 Track window
 ==============
 
-The window has a depth of D = 24 cycles (WINDOW_DEPTH). It holds every
-candidate accepted in the last D cycles.
+The window has a depth of D cycles, the WINDOW_DEPTH of the package
+``senna_pkg`` (24 in this release). It holds every candidate accepted in the
+last D cycles.
 
 4.1 Towers
 ----------
@@ -333,27 +334,32 @@ served.
 6.2 Busy
 --------
 
-STATUS.busy is set by an accepted APPLY or SNAPSHOT write and by a reload
-(section 7.2), and clears when the transfer to the clk domain has closed. While
-it is set, writes to BAND, WINDOW, THRESHOLD, LANE_ENABLE, APPLY and SNAPSHOT
-are ignored. The master must read STATUS until busy is clear before such a
-write.
+STATUS.busy is set by a write to APPLY or SNAPSHOT and by a reload request
+(section 7.2), and clears when no transfer to the clk domain is open or
+waiting. Every write is taken. Writes to the settings registers change only
+the shadows, never an open transfer. An APPLY or SNAPSHOT written while
+another transfer is open waits and starts when it closes. Waiting transfers
+start in the order apply, reload, snapshot, and a second write of a waiting
+kind is merged with the first. The master reads STATUS until busy is clear
+to know that its transfers are done.
 
 6.3 Apply
 ---------
 
-A write to APPLY copies the four settings registers into a staging bank and
-starts a transfer. The clk domain copies the staging bank into its working
+An apply copies the four settings registers into a staging bank when its
+transfer starts, and a write to a settings register made while the apply is
+waiting is therefore included. The clk domain copies the staging bank into its working
 registers at one edge, at most 2 ring cycles plus 4 clk cycles after the APPLY
-write. Band, windows and lane enables apply to points from that edge (section
-3.5). The threshold applies from the next tower start. Busy clears at most 8
-ring cycles plus 8 clk cycles after the APPLY write.
+write when no other transfer is open. Band, windows and lane enables apply to
+points from that edge (section 3.5). The threshold applies from the next tower
+start. One transfer closes at most 8 ring cycles plus 8 clk cycles after it
+starts.
 
 6.4 Snapshot
 ------------
 
-A write to SNAPSHOT starts a transfer at whose end all fifteen counters have
-been copied into a snapshot bank at one clk edge. Reads of COUNTER registers
+A snapshot is a transfer at whose end all fifteen counters have been copied
+into a snapshot bank at one clk edge. Reads of COUNTER registers
 return the snapshot. They are answered only while busy is clear and STATUS
 shows the core ready. Otherwise they leave unanswered (section 6.1). A 32-bit
 counter is read as two halves of one snapshot.
@@ -372,31 +378,38 @@ of COUNTER registers are not answered until the core is ready again.
 
 When ``rst_n`` rises the core reloads the last applied settings from the ring
 node (section 7.2) before it accepts any item, so every item is handled with
-the applied settings. With ``rst_n`` low for at least 8 ``ring_clk`` cycles
-(400 ns), ``ring_clk`` running and ``ring_rst_n`` high, the first item is
+the applied settings. When ``rst_n`` has been low for at least 8 ``ring_clk``
+cycles (400 ns), with ``ring_clk`` running and ``ring_rst_n`` high during the
+last 8 ``ring_clk`` cycles of it, the first item is
 accepted at the 6th rising edge of ``clk`` after ``rst_n`` rises (the first
 edge being the first that meets the input's setup). Items presented at earlier
 edges are ignored. Otherwise the ports open 1 clk cycle after the reload
 completes, at the latest 12 ``ring_clk`` cycles plus 12 ``clk`` cycles after
-``rst_n`` rises, ``ring_clk`` runs and ``ring_rst_n`` is high. STATUS.core_ready shows when the ports are open.
+the later of the rise of ``rst_n`` and the rise of ``ring_rst_n``, with
+``ring_clk`` running. STATUS.core_ready shows when the ports are open.
 
 7.2 Reload
 ----------
 
 The core raises a reload request from reset until its working settings are
-loaded. The ring node answers it with a transfer of the staging bank, as for an
-apply. If no apply has been made since the last ring reset, the staging bank is
-empty and the core takes the defaults.
+loaded. The ring node answers it with a transfer of the staging bank as it
+stands, without copying the shadows. The reload also copies the counters,
+which the reset has cleared, into the snapshot bank. If no apply has been made
+since the last ring reset, the staging bank holds the defaults. While the core is
+not ready, any transfer that reaches it, an apply or a snapshot, is carried
+out as a reload, so a transfer that a core reset broke still ends in a
+reload.
 
 7.3 Ring reset
 --------------
 
 While ``ring_rst_n`` is low, ``ring_out_data`` is 0 (idle) and the node takes
-no word. The settings registers return to their defaults and the staging bank
-is marked empty, so later reloads give defaults. An open transfer is
-abandoned. The clk domain either completes its copy of the staging bank
-exactly or does not make it at all, because the staging bank itself is not
-changed by the reset. The core keeps handling items with its working settings.
+no word. The settings registers return to their defaults. An open or waiting
+transfer is abandoned. The clk domain either completes its copy of the staging
+bank exactly or does not make it at all, because the reset does not change the
+staging bank while a copy may be under way. The staging bank is loaded with the
+defaults at the first ``ring_clk`` edge after the reset ends, so later reloads
+give defaults. The core keeps handling items with its working settings.
 The minimum length of ``ring_rst_n`` is 4 ``ring_clk`` cycles (200 ns) and 8
 ``clk`` cycles. The first word taken after release is the one at the 3rd rising
 edge of ``ring_clk`` after ``ring_rst_n`` rises.
@@ -404,8 +417,9 @@ edge of ``ring_clk`` after ``ring_rst_n`` rises.
 7.4 Both resets
 ---------------
 
-With both resets low together, each meets its own minimum length. The ports
-open as stated in section 7.1, counted from the later of the two releases.
+With both resets low together, each must meet its own minimum length. The
+ports open at the fixed edge of section 7.1 when its conditions hold, and
+otherwise within the bound given there.
 
 8 Meeting requests
 ==================
@@ -423,15 +437,17 @@ Point of a new event behind points of the old   The old points finish against th
                                                 including each other. The new point sees empty buckets
 Apply during traffic                            Each point sees one setting (section 3.5). The changeover
                                                 edge lies within the transfer time of section 6.3
-Apply during a core reset                       The transfer completes after the reset, and the core takes
-                                                the new staging bank
+Apply during a core reset                       The apply starts or waits as usual. The core takes the
+                                                staging bank of the last transfer that reaches it
 Apply during a ring reset                       Abandoned. The core takes the staging bank exactly or not
                                                 at all
 Snapshot during traffic                         All counters are copied at one clk edge
-Snapshot during a core reset                    The copy is made after the reset, of the reset counters
+Snapshot during a core reset                    The copy is made after the reset. The snapshot bank holds
+                                                zeros from the reload until then
 Snapshot during a ring reset                    Abandoned. The core copies all counters or none
 Counter read while busy or core not ready       Not answered (section 6.1)
-Settings write while busy                       Ignored
+Settings write while busy                       Taken into the shadows. It reaches the core with the
+                                                next apply that starts after it
 Tower start while the window is full            The new tower starts at once. Older residents leave with
                                                 their flags as decided
 Threshold change during a tower                 Takes effect at the next tower start

@@ -117,15 +117,18 @@ The window stages are listed below.
 Stage  Work
 =====  =====================================================================
 C0     Input register at the west edge
-C1     Compare with every slot of the tower and, through a bypass, with the
+C1     Compare with the slots of the tower and, through a bypass, with the
        candidate in C2. Register the match and quality-order vectors
 C2     Decide the newcomer, mark dropped residents, write the slot
 X      Read the slot at the pointer through a one-hot mux, register
 O      Output register at the east edge (output stage)
 =====  =====================================================================
 
-The loop from the drop marks through the C2 decision back to the marks is one
-cycle long. It holds an AND of the registered vectors with the live marks, an
+In C1 the slot at the pointer is being written by the candidate in C2, so
+the bypass stands in for it, and the slot after the pointer holds the arrival
+of D cycles before, which has left the window, so it is masked. The newcomer
+thus meets exactly the arrivals of the D - 1 cycles before it. The loop from
+the drop marks through the C2 decision back to the marks is one cycle long. It holds an AND of the registered vectors with the live marks, an
 OR reduction over the depth and the mark update.
 
 2.3 Latencies
@@ -179,8 +182,8 @@ Uncertainty is 0.4 ns for setup and 0.05 ns for hold in both modes.
 -------------
 
 Only three kinds of signal cross between ``clk`` and ``ring_clk``. Single-bit
-requests, acknowledges, the staging-valid flag and the core-ready flag pass
-through two-stage synchronizers (``sync_2ff``). The staging bank enters the
+requests, acknowledges and the core-ready flag pass through two-stage
+synchronizers (``sync_2ff``). The staging bank enters the
 working registers, and the snapshot bank enters the ring read reply, as held
 data whose load follows a synchronized handshake. The resets pass only through
 ``reset_sync``. Each crossing path has a maximum delay of one ``clk`` period in
@@ -191,10 +194,14 @@ the constraints.
 
 Each reset asserts asynchronously and releases through ``reset_sync`` in its
 own domain. In scan mode ``scan_mode`` bypasses both synchronizers so that the
-tester controls reset. The staging bank has no reset at all, so neither a ring
-write nor ``ring_rst_n`` can change it while the clk domain may copy it. A
-separate staging-valid flag, reset by the ring reset, tells the core whether
-the bank holds an apply.
+tester controls reset. The staging bank has no asynchronous reset, so
+neither a ring write nor ``ring_rst_n`` can change it while the clk domain may
+copy it. It is loaded from the shadows when an apply starts, and with the
+defaults at the first ring edge after a ring reset, when the minimum reset
+length has closed every transfer. The snapshot bank likewise changes only by a
+copy, and the reload after a core reset copies the cleared counters into it.
+The ring side learns of a core reset at once, because its core-ready
+synchronizer is reset by the core reset.
 
 The minimum reset lengths follow from the handshakes. The core reset must
 last 8 ``ring_clk`` cycles (400 ns) for the ring node to see the reload
