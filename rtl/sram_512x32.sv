@@ -29,7 +29,8 @@ module sram_512x32 (
     .dout1  (rd_data)
   );
 
-  // A read of the row written at the same edge is not characterized
-  same_row_access : assert property (@(posedge clk) !(wr_en && rd_en && wr_addr == rd_addr));
+  // A read of the row written at the same edge is not characterized.
+  // Unknown enables before reset are not counted as an access.
+  same_row_access : assert property (@(posedge clk) !(wr_en === 1'b1 && rd_en === 1'b1 && wr_addr === rd_addr));
 
 endmodule
