@@ -273,7 +273,7 @@ R, N2, N1 keeps N1 and drops R and N2.
 4.3 Output
 ----------
 
-Every candidate leaves exactly D + 4 cycles (28 at D = 24) after it is
+Every candidate leaves exactly D + 5 cycles (29 at D = 24) after it is
 accepted, with its start marker and its keep flag. A drop decided for a
 resident always reaches its output.
 
@@ -468,6 +468,6 @@ receiver samples it.
 Stream         Latency, cycles     At D = 24
 =============  ==================  =====================
 points         7                   7
-candidates     D + 4               28
+candidates     D + 5               29
 ring words     1 ring cycle        1
 =============  ==================  =====================

@@ -117,10 +117,12 @@ The window stages are listed below.
 Stage  Work
 =====  =====================================================================
 C0     Input register at the west edge
+T      Transport register beside the comparators
 C1     Compare with the slots of the tower and, through a bypass, with the
        candidate in C2. Register the match and quality-order vectors
 C2     Decide the newcomer, mark dropped residents, write the slot
-X      Read the slot at the pointer through a one-hot mux, register
+X      Read the slot at the pointer through a one-hot mux as it is reused,
+       register
 O      Output register at the east edge (output stage)
 =====  =====================================================================
 
@@ -128,18 +130,22 @@ In C1 the slot at the pointer is being written by the candidate in C2, so
 the bypass stands in for it, and the slot after the pointer holds the arrival
 of D cycles before, which has left the window, so it is masked. The newcomer
 thus meets exactly the arrivals of the D - 1 cycles before it. The loop from
-the drop marks through the C2 decision back to the marks is one cycle long. It holds an AND of the registered vectors with the live marks, an
-OR reduction over the depth and the mark update.
+the drop marks through the C2 decision back to the marks is one cycle long.
+It holds an AND of the registered vectors with the live marks, an OR
+reduction over the depth and the mark update.
 
 2.3 Latencies
 -------------
 
 A point passes seven registers (P0 to P6), so its latency is 7 cycles, the
-largest the requirements allow. A candidate is written at the end of C2, two
-edges after C0, and leaves when its slot is reused ``WINDOW_DEPTH`` edges
-later. The exit read and the output register add two edges, so its latency is
-``WINDOW_DEPTH`` + 4 cycles, 28 at a depth of 24, against the limit of
-``WINDOW_DEPTH`` + 6.
+largest the requirements allow. A candidate passes C0, T and C1 and is written
+at the end of C2, three edges after C0. Its slot is reused ``WINDOW_DEPTH``
+edges later, and the exit register takes the old contents at that edge. The
+output register adds one edge and the receiver samples one edge later, so the
+latency is ``WINDOW_DEPTH`` + 5 cycles, 29 at a depth of 24, against the limit
+of ``WINDOW_DEPTH`` + 6. The transport register lets the input register stay
+at the west edge while the 96 cluster bits fan out to the comparators in the
+middle of the street.
 
 2.4 Window depth and tower rate
 -------------------------------
