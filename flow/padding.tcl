@@ -1,0 +1,6 @@
+# ==============================================================================
+# padding.tcl    Placement padding before legalisation
+# ==============================================================================
+
+# A tie cell abutting some cells breaks the kit's npc.2 spacing rule.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
