@@ -297,7 +297,8 @@ Address   Name           Type  Reset     Fields
 0x10-2d   COUNTER        RO    0x0000    counter N: low half at 0x10 + 2N, high half at 0x11 + 2N
 ========  =============  ====  ========  ===================================================
 
-A write of 0 to THRESHOLD stores 1, and a write above 8 stores 8. Unused bits
+A write of 0 to THRESHOLD stores 1, and a write whose 16-bit value is above 8
+stores 8. Unused bits
 of the settings registers read as 0. The counters are listed below. Each is 32
 bits wide and wraps.
 
@@ -337,11 +338,12 @@ served.
 STATUS.busy is set by a write to APPLY or SNAPSHOT and by a reload request
 (section 7.2), and clears when no transfer to the clk domain is open or
 waiting. Every write is taken. Writes to the settings registers change only
-the shadows, never an open transfer. An APPLY or SNAPSHOT written while
-another transfer is open waits and starts when it closes. Waiting transfers
-start in the order apply, reload, snapshot, and a second write of a waiting
-kind is merged with the first. The master reads STATUS until busy is clear
-to know that its transfers are done.
+the shadows, never an open transfer. An APPLY written while an apply or a
+reload is open waits and starts when it closes, and a SNAPSHOT written while
+a snapshot is open waits likewise. A waiting apply goes ahead of a reload and
+serves as one, and a second write of a waiting kind is merged with the first.
+An apply and a snapshot may be open at the same time. The master reads STATUS
+until busy is clear to know that its transfers are done.
 
 6.3 Apply
 ---------
@@ -374,7 +376,10 @@ While ``rst_n`` is low, no point or candidate is accepted and every output
 valid is low. Items in flight are lost. The reset clears the bucket valid
 flags, the window, the counters and the snapshot bank, and returns the working
 settings to the defaults of section 5. The ring node keeps running, and reads
-of COUNTER registers are not answered until the core is ready again.
+of COUNTER registers are not answered until the core is ready again. The ring
+node learns of the reset through a synchronizer, so for up to 3 ``ring_clk``
+cycles after ``rst_n`` falls STATUS can still show the core ready, and a
+counter read can still be answered with the unchanged snapshot.
 
 When ``rst_n`` rises the core reloads the last applied settings from the ring
 node (section 7.2) before it accepts any item, so every item is handled with
@@ -395,10 +400,9 @@ The core raises a reload request from reset until its working settings are
 loaded. The ring node answers it with a transfer of the staging bank as it
 stands, without copying the shadows. The reload also copies the counters,
 which the reset has cleared, into the snapshot bank. If no apply has been made
-since the last ring reset, the staging bank holds the defaults. While the core is
-not ready, any transfer that reaches it, an apply or a snapshot, is carried
-out as a reload, so a transfer that a core reset broke still ends in a
-reload.
+since the last ring reset, the reload first fills the staging bank with the
+defaults. The reload does not wait for an open snapshot, so the ports open at
+the fixed edge of section 7.1 even when a core reset breaks a snapshot.
 
 7.3 Ring reset
 --------------
@@ -407,11 +411,13 @@ While ``ring_rst_n`` is low, ``ring_out_data`` is 0 (idle) and the node takes
 no word. The settings registers return to their defaults. An open or waiting
 transfer is abandoned. The clk domain either completes its copy of the staging
 bank exactly or does not make it at all, because the reset does not change the
-staging bank while a copy may be under way. The staging bank is loaded with the
-defaults at the first ``ring_clk`` edge after the reset ends, so later reloads
-give defaults. The core keeps handling items with its working settings.
-The minimum length of ``ring_rst_n`` is 4 ``ring_clk`` cycles (200 ns) and 8
-``clk`` cycles. The first word taken after release is the one at the 3rd rising
+staging bank while a copy may be under way. The staging bank is marked empty
+and is loaded with the
+defaults by the next reload, so later reloads give defaults. The core keeps handling items with its working settings.
+For 2 ``ring_clk`` cycles after the release STATUS shows the core not ready
+and counter reads are not answered, until the core-ready synchronizer has
+settled. The minimum length of ``ring_rst_n`` is 4 ``ring_clk`` cycles (200 ns)
+and 8 ``clk`` cycles. The first word taken after release is the one at the 3rd rising
 edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 7.4 Both resets

@@ -200,14 +200,16 @@ the constraints.
 
 Each reset asserts asynchronously and releases through ``reset_sync`` in its
 own domain. In scan mode ``scan_mode`` bypasses both synchronizers so that the
-tester controls reset. The staging bank has no asynchronous reset, so
-neither a ring write nor ``ring_rst_n`` can change it while the clk domain may
-copy it. It is loaded from the shadows when an apply starts, and with the
-defaults at the first ring edge after a ring reset, when the minimum reset
-length has closed every transfer. The snapshot bank likewise changes only by a
-copy, and the reload after a core reset copies the cleared counters into it.
-The ring side learns of a core reset at once, because its core-ready
-synchronizer is reset by the core reset.
+tester controls reset. The staging bank has no reset, so neither a ring
+write nor ``ring_rst_n`` can change it while the clk domain may copy it. It is
+loaded from the shadows one ring cycle after an apply starts, from a flop, so
+that an abandoned transfer cannot glitch its clock gate. A flag on the ring
+side, reset by the ring reset, marks the bank empty, and a reload into an
+empty bank first fills it with the defaults. The snapshot bank likewise has no
+reset and changes only by a copy. The first copy after a core reset also
+loads it from the counters, which are zero then. The core-ready flag crosses
+to the ring side through two synchronizers that leave reset at opposite
+values, one for STATUS and counter reads and one for the reload request.
 
 The minimum reset lengths follow from the handshakes. The core reset must
 last 8 ``ring_clk`` cycles (400 ns) for the ring node to see the reload

@@ -1,0 +1,103 @@
+// =============================================================================
+// core_settings.sv    Transfer responder and working settings
+// =============================================================================
+
+module core_settings
+  import senna_pkg::DEFAULT_PHI_BAND;
+  import senna_pkg::DEFAULT_Z_BAND;
+  import senna_pkg::DEFAULT_PHI_WINDOW;
+  import senna_pkg::DEFAULT_Z_WINDOW;
+  import senna_pkg::DEFAULT_THRESHOLD;
+  import senna_pkg::DEFAULT_LANE_ENABLE;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       apply_request,
+  input  logic       snapshot_request,
+  input  logic [2:0] staging_phi_band,
+  input  logic [2:0] staging_z_band,
+  input  logic [2:0] staging_phi_window,
+  input  logic [2:0] staging_z_window,
+  input  logic [3:0] staging_threshold,
+  input  logic [3:0] staging_lane_enable,
+
+  output logic       apply_ack,
+  output logic       snapshot_ack,
+  output logic       snapshot_load,
+  output logic       core_ready,
+
+  output logic [2:0] phi_band,
+  output logic [2:0] z_band,
+  output logic [2:0] phi_window,
+  output logic [2:0] z_window,
+  output logic [3:0] threshold,
+  output logic [3:0] lane_enable
+);
+
+  // ---------------------------------------------------------------------------
+  // Handshakes
+  // ---------------------------------------------------------------------------
+
+  logic apply_seen;
+  logic snapshot_seen;
+  logic apply_copy;
+  logic snapshot_copy;
+
+  sync_2ff u_apply_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apply_request),
+    .q     (apply_seen)
+  );
+
+  sync_2ff u_snapshot_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (snapshot_request),
+    .q     (snapshot_seen)
+  );
+
+  assign apply_copy    = apply_seen & ~apply_ack;
+  assign snapshot_copy = snapshot_seen & ~snapshot_ack;
+
+  // The first copy after a reset also refills the snapshot bank. The counters
+  // are still zero then, which clears the bank without a reset that could
+  // change it under a ring read.
+  assign snapshot_load = snapshot_copy | (apply_copy & ~core_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_ack    <= 1'b0;
+      snapshot_ack <= 1'b0;
+      core_ready   <= 1'b0;
+    end else begin
+      apply_ack    <= apply_seen;
+      snapshot_ack <= snapshot_seen;
+      core_ready   <= core_ready | apply_copy;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Working settings
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi_band    <= DEFAULT_PHI_BAND;
+      z_band      <= DEFAULT_Z_BAND;
+      phi_window  <= DEFAULT_PHI_WINDOW;
+      z_window    <= DEFAULT_Z_WINDOW;
+      threshold   <= DEFAULT_THRESHOLD;
+      lane_enable <= DEFAULT_LANE_ENABLE;
+    end else if (apply_copy) begin
+      phi_band    <= staging_phi_band;
+      z_band      <= staging_z_band;
+      phi_window  <= staging_phi_window;
+      z_window    <= staging_z_window;
+      threshold   <= staging_threshold;
+      lane_enable <= staging_lane_enable;
+    end
+  end
+
+endmodule
