@@ -150,17 +150,17 @@ check-approved-selftest: $(APPROVED)
 EQ_DIR       := build/eq
 EQ_BUDGET_S  ?= 7200
 
-.PHONY: eqcheck-synth
-eqcheck-synth: $(SYNTH_NETLIST)
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
+# One job: $(1) is its folder, $(2) the netlist
+define run_eqcheck
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	$(SYNTHESIS) ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	    $(foreach parameter,$(shell cat $(SYNTH_DIR)/parameters.txt),-G $(parameter)) \
 	    --remove-port scan_out --threads $(THREADS) \
-	    --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v \
+	    --findings $(1)/in/reference.findings -o $(1)/in/reference.v \
 	    $(SRAM_MODEL) $(DESIGN_FILES)
-	tclsh scripts/drop_outputs.tcl $(SYNTH_NETLIST) $(EQ_DIR)/in/netlist.v $(DESIGN_TOP) scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	tclsh scripts/drop_outputs.tcl $(2) $(1)/in/netlist.v $(DESIGN_TOP) scan_out
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -179,5 +179,23 @@ eqcheck-synth: $(SYNTH_NETLIST)
 	    "budget_wall_s: $(EQ_BUDGET_S)" \
 	    "report_json: report.json" \
 	    "log_file: eqcheck.log" \
-	    > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml
+	    > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml
+endef
+
+.PHONY: eqcheck-synth
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(EQ_DIR),$(SYNTH_NETLIST))
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ------------------------------------------------------------------------------
+
+# The placed netlist carries the scan chains and the layout's buffers. With
+# scan_en held at 0 it must equal the RTL; scan outputs leave both designs.
+EQ_PLACE_DIR := build/eq_place
+LAYOUT_DIR   ?= build/layout
+
+.PHONY: eqcheck-place
+eqcheck-place: $(LAYOUT_DIR)/placed.v
+	$(call run_eqcheck,$(EQ_PLACE_DIR),$(LAYOUT_DIR)/placed.v)
