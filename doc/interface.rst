@@ -231,7 +231,7 @@ the new setting throughout.
 ==============
 
 The window has a depth of D cycles, the WINDOW_DEPTH of the package
-``senna_pkg`` (24 in this release). It holds every candidate accepted in the
+``senna_pkg`` (32 in this release). It holds every candidate accepted in the
 last D cycles.
 
 4.1 Towers
@@ -273,7 +273,7 @@ R, N2, N1 keeps N1 and drops R and N2.
 4.3 Output
 ----------
 
-Every candidate leaves exactly D + 5 cycles (29 at D = 24) after it is
+Every candidate leaves exactly D + 5 cycles (37 at D = 32) after it is
 accepted, with its start marker and its keep flag. A drop decided for a
 resident always reaches its output.
 
@@ -466,14 +466,14 @@ Candidate after the tower's time (D cycles)     Counted as a violation, compared
 
 The block accepts four points and one candidate in every clk cycle, which at
 75 MHz is 300 million points and 75 million candidates per second. Towers
-arrive at most once every D cycles (3.125 MHz at D = 24). Latencies are listed
+arrive at most once every D cycles (2.34 MHz at D = 32). Latencies are listed
 below, counted from the edge that accepts an item to the edge at which the
 receiver samples it.
 
 =============  ==================  =====================
-Stream         Latency, cycles     At D = 24
+Stream         Latency, cycles     At D = 32
 =============  ==================  =====================
 points         7                   7
-candidates     D + 5               29
+candidates     D + 5               37
 ring words     1 ring cycle        1
 =============  ==================  =====================

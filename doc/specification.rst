@@ -142,17 +142,32 @@ largest the requirements allow. A candidate passes C0, T and C1 and is written
 at the end of C2, three edges after C0. Its slot is reused ``WINDOW_DEPTH``
 edges later, and the exit register takes the old contents at that edge. The
 output register adds one edge and the receiver samples one edge later, so the
-latency is ``WINDOW_DEPTH`` + 5 cycles, 29 at a depth of 24, against the limit
-of ``WINDOW_DEPTH`` + 6. The transport register lets the input register stay
+latency is ``WINDOW_DEPTH`` + 5 cycles, 37 at the chosen depth of 32, against
+the limit of ``WINDOW_DEPTH`` + 6. The transport register lets the input register stay
 at the west edge while the 96 cluster bits fan out to the comparators in the
 middle of the street.
 
 2.4 Window depth and tower rate
 -------------------------------
 
-The depth is planned at 24 and accepted from 16 to 32. It is set at the first
-synthesis to bring the cell count nearest 34,000. The tower rate is the core
-clock divided by the depth, 3.125 MHz at 24.
+The depth was planned at 24 and is accepted from 16 to 32. It was set at the
+first synthesis of the whole design to bring the cell count nearest 34,000.
+The counts at each depth tried are listed below (synthesis on the approved
+cells at the slow corner, before scan and layout buffering, run record
+runs/window_depth.rst).
+
+=====  ======  ======  ================
+Depth  Cells   Flops   Cell area, um2
+=====  ======  ======  ================
+16     22,581  8,981   293,643
+20     24,401  9,521   313,334
+24     25,929  10,061  332,838
+28     27,591  10,601  352,870
+32     29,148  11,142  372,783
+=====  ======  ======  ================
+
+Depth 32 comes nearest and is chosen. The tower rate, the core clock divided
+by the depth, is then 2.34 MHz, and the candidate latency is 37 cycles.
 
 2.5 Event-length limit
 ----------------------

@@ -5,7 +5,7 @@
 package senna_pkg;
 
   // Window depth, chosen from the cell count at the first synthesis
-  localparam int WINDOW_DEPTH = 24;
+  localparam int WINDOW_DEPTH = 32;
 
   // Point word fields (bit positions)
   localparam int PT_EVENT_LSB   = 56;   // 8 bits
