@@ -123,3 +123,11 @@ layout-picture: $(LAYOUT_DIR)/placed.png
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/placed.def scripts/write_netlist.tcl
+	NETLIST_DEF=$< NETLIST_LEFS="$(LAYOUT_LEFS)" NETLIST_FILE=$@ \
+	  openroad -no_splash -exit scripts/write_netlist.tcl

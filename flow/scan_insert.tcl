@@ -104,3 +104,14 @@ dict for {master count} $swapped {
   incr total $count
 }
 utl::info FLW 925 "$total flops swapped for scan flops"
+
+# The net between the two stages of a synchronizer must stay one short wire,
+# so repair may not buffer it
+set held 0
+foreach net [$block getNets] {
+  if {[string match *stage1 [$net getName]]} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 926 "$held synchronizer nets kept from repair"

@@ -36,6 +36,41 @@ proc driver_of {net} {
   return NULL
 }
 
+# The second stage of a synchronizer, through any buffers that repair put
+# between the stages
+proc second_stage {block inst} {
+  set net [output_net $block $inst]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [string match *stage2* [$load getName]]} {
+        return $load
+      }
+      if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$load getMaster] getName]]} {
+        set next [[$load findITerm X] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return NULL
+    }
+    set net $next
+  }
+  return NULL
+}
+
+# A synchronizer's inner net is kept from repair, and the database refuses a
+# new pin on such a net, so the flag is lifted for the connection alone
+proc connect_held {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
 proc signal_pins {inst direction} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -89,15 +124,13 @@ foreach inst $flops {
   if {![string match *stage1* [$inst getName]]} {
     continue
   }
-  set second NULL
-  foreach iterm [[output_net $block $inst] getITerms] {
-    set load [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "D" && [string match *stage2* [$load getName]]} {
-      set second $load
-    }
-  }
+  set second [second_stage $block $inst]
   if {$second eq "NULL"} {
-    utl::error FLW 932 "first stage [$inst getName] drives no second stage"
+    set loads {}
+    foreach iterm [[output_net $block $inst] getITerms] {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    utl::error FLW 932 "first stage [$inst getName] drives no second stage (loads: $loads)"
   }
   dict set paired $inst 1
   dict set paired $second 1
@@ -173,7 +206,7 @@ foreach order $orders {
   lassign [add_buffer $block $leaf_buffer "scan_in_buffer_$chain" [$box xMin] [$box yMin] $port_net] buffer previous
   foreach inst $order {
     set pin [$inst findITerm SCD]
-    $pin connect $previous
+    connect_held $pin $previous
     set previous [output_net $block $inst]
   }
 
@@ -217,7 +250,7 @@ foreach order $orders {
       }
     }
   }
-  $sink connect $previous
+  connect_held $sink $previous
 
   utl::info FLW 935 "chain $chain: [llength $order] flops"
   incr chain
