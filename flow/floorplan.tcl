@@ -2,6 +2,10 @@
 # floorplan.tcl    SRAM columns, cut rows, blockages and pins
 # ==============================================================================
 
+# The floorplan step resizes cells after this hook without reading the
+# barred cells itself, so they are barred here
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]

@@ -10,8 +10,14 @@ read_def $::env(PICTURE_DEF)
 set block  [ord::get_db_block]
 set height [ord::dbu_to_microns [[$block getBBox] getDY]]
 
+# About 900 pixels high unless a height is given
+set pixels 900
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set pixels $::env(PICTURE_PIXELS)
+}
+
 # Supply straps hide the cells, so the picture leaves them out.
-save_image -resolution [expr {$height / 900.0}] \
+save_image -resolution [expr {$height / double($pixels)}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
