@@ -83,7 +83,8 @@ proc signal_pins {inst direction} {
 
 proc add_buffer {block master name x y input} {
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # A net may not share its name with a cell in a Verilog netlist
+  set net [odb::dbNet_create $block "${name}_out"]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
   $inst setLocation $x $y

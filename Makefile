@@ -1,0 +1,39 @@
+# ==============================================================================
+# Makefile    Build, checks and sign-off of Senna-SPM
+# ==============================================================================
+
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+-include tb/bench.mk
+
+SIGNOFF_CONFIG := signoff/senna_spm.toml
+
+.PHONY: help ci ci-signoff ci-flow clean
+
+help:
+	@echo "make ci           landing checks (the README's test command)"
+	@echo "make synth        synthesis on the approved cells"
+	@echo "make place        layout through detailed placement"
+	@echo "make signoff      every level from RTL to GDS, then the sign-off run"
+
+# ------------------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------------------
+
+# Sign-off groups that need only the sources
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# Synthesis and layout through placement, with the checks of each netlist
+ci-flow: check-approved-selftest synth place check-approved check-floorplan \
+         check-floorplan-selftest eqcheck-place early
+
+ci:
+	@$(MAKE) --no-print-directory ci-signoff ci-flow
+
+clean:
+	rm -rf build/synth build/layout build/eq build/cells build/bench
