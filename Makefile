@@ -8,6 +8,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/poppy.mk
+include scripts/checks.mk
 -include tb/bench.mk
 
 SIGNOFF_CONFIG := signoff/senna_spm.toml

@@ -127,8 +127,11 @@ $driver rename "u_ring.u_fake_sync.stage1"
 write_case chain_end chains
 $driver rename $name
 
-# A signal net wired on met5
+# A signal net wired on met5, in place of its own wires on a routed layout
 set net [[$block findBTerm {pt0_in_data[0]}] getNet]
+if {[$net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$net getWire]
+}
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire

@@ -1,0 +1,225 @@
+# ==============================================================================
+# checks.mk    Own checks of the targets that sign-off leaves out
+# ==============================================================================
+
+# The final layout and its netlist. Any other stage can be checked by name,
+# such as FINAL_DEF=build/layout/placed.def.
+FINAL_DEF        ?= $(LAYOUT_DIR)/final.def
+FINAL_NETLIST    ?= $(basename $(FINAL_DEF)).v
+
+CHECKS_DIR       ?= build/checks
+CHECKS_RUN       := $(CHECKS_DIR)/$(notdir $(basename $(FINAL_DEF)))
+CHECKS_CASES     := $(CHECKS_RUN)/cases
+
+HOLD_MAX_PCT     := 8
+HOLD_PREFIX      := hold
+SCAN_CHAIN_COUNT := 8
+
+# The specification leaves only flags and handshakes on the free clock. At a
+# window depth of 32 they are about 430 of 11,142 flops (3.9%), so an
+# ungated 64-bit stage in the four lanes (256 flops) falls under 95%.
+GATING_MIN_PCT   := 95
+
+SIM_CELLS        := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SIM_SRAM_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM_NAME).v
+SIM_SRAM         := $(CHECKS_DIR)/$(SRAM_NAME).v
+
+OPENROAD_RUN     := openroad -no_splash -exit
+
+.PHONY: checks checks-selftest check-scan-shift check-scan-shift-selftest \
+        check-reset-known check-reset-known-netlist check-reset-known-selftest \
+        check-hold-area check-hold-area-selftest check-clock-gating check-clock-gating-selftest \
+        check-floorplan-final check-floorplan-final-selftest
+
+checks: check-scan-shift check-reset-known check-reset-known-netlist check-hold-area \
+        check-clock-gating check-floorplan-final
+
+checks-selftest: check-scan-shift-selftest check-reset-known-selftest check-hold-area-selftest \
+                 check-clock-gating-selftest check-floorplan-final-selftest
+
+# ------------------------------------------------------------------------------
+# Result lines
+# ------------------------------------------------------------------------------
+
+# $(1) check, $(2) log, $(3) command. A check passes on exit 0 with its PASS
+# line and no FAIL line. A run that ends without a result line has failed.
+define run_check
+mkdir -p $(dir $(2)); \
+status=0; { $(3); } > $(2) 2>&1 || status=$$?; \
+result=$$(grep -E '^(PASS|FAIL) $(1):' $(2) | tail -1); \
+test -n "$$result" || result="FAIL $(1): no result (exit $$status), see $(2)"; \
+echo "$$result"; \
+test $$status -eq 0 && ! grep -q '^FAIL $(1):' $(2) && test "$${result%% *}" = PASS
+endef
+
+# $(1) check, $(2) log, $(3) command, $(4) text that its FAIL line must hold
+define expect_failure
+mkdir -p $(dir $(2)); \
+status=0; { $(3); } > $(2) 2>&1 || status=$$?; \
+result=$$(grep -E '^FAIL $(1):' $(2) | tail -1); \
+if [ $$status -eq 0 ] || [ -z "$$result" ]; then \
+  echo "selftest: $(1) did not fail on $(2)"; exit 1; \
+fi; \
+case "$$result" in *"$(4)"*) ;; *) echo "selftest: $(1) failed for another reason: $$result"; exit 1 ;; esac; \
+echo "selftest: $(1) fails: $$result"
+endef
+
+# ------------------------------------------------------------------------------
+# Run-time views
+# ------------------------------------------------------------------------------
+
+# The SRAM model prints every access unless told not to
+$(SIM_SRAM): $(SIM_SRAM_KIT)
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@.part
+	grep -q 'parameter VERBOSE = 0 ;' $@.part
+	mv $@.part $@
+
+# Netlist of any stage kept as DEF, as for the placed layout
+$(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.def scripts/write_netlist.tcl
+	NETLIST_DEF=$< NETLIST_LEFS="$(LAYOUT_LEFS)" NETLIST_FILE=$@ \
+	  $(OPENROAD_RUN) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Broken copies of the final layout for the self-tests
+$(CHECKS_CASES)/cases.log: $(FINAL_DEF) scripts/checks_cases.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	CASES_DEF=$< CASES_LEFS="$(LAYOUT_LEFS)" CASES_DIR=$(@D) \
+	  $(OPENROAD_RUN) scripts/checks_cases.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+$(CHECKS_CASES)/%.v: $(CHECKS_CASES)/cases.log scripts/write_netlist.tcl
+	NETLIST_DEF=$(CHECKS_CASES)/$*.def NETLIST_LEFS="$(LAYOUT_LEFS)" NETLIST_FILE=$@ \
+	  $(OPENROAD_RUN) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_CHAIN_FILE := $(CHECKS_RUN)/scan/chains.txt
+SCAN_FILES       = $(SIM_SRAM) $(SIM_CELLS) $(1) tests/scan/scan_shift_tb.sv
+SCAN_PLUSARGS   := +chains=$(SCAN_CHAIN_FILE) +pattern=tests/cases/scan_shift.txt
+
+$(SCAN_CHAIN_FILE): $(FINAL_DEF) scripts/scan_chains.tcl
+	@$(call run_check,scan-chains,$@.log,\
+	  CHAINS_DEF=$< CHAINS_LEFS="$(LAYOUT_LEFS)" CHAINS_FILE=$@ CHAINS_COUNT=$(SCAN_CHAIN_COUNT) \
+	  $(OPENROAD_RUN) scripts/scan_chains.tcl)
+
+check-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAIN_FILE) $(SIM_SRAM) tests/scan/scan_shift_tb.sv
+	@$(call run_check,scan-shift,$(CHECKS_RUN)/scan/shift.log,\
+	  $(call simulate_netlist,scan_shift_tb,$(call SCAN_FILES,$(FINAL_NETLIST)),$(SCAN_PLUSARGS)))
+
+# Chain 3 expected one cycle late, a netlist with one scan link open, an
+# unparsed chain file and no layout
+check-scan-shift-selftest: $(FINAL_NETLIST) $(SCAN_CHAIN_FILE) $(SIM_SRAM) $(CHECKS_CASES)/scan_cut.v
+	@$(call expect_failure,scan-shift,$(CHECKS_CASES)/scan_late.log,\
+	  $(call simulate_netlist,scan_shift_tb,$(call SCAN_FILES,$(FINAL_NETLIST)),$(SCAN_PLUSARGS) +late_chain=3),\
+	  chain 3:)
+	@$(call expect_failure,scan-shift,$(CHECKS_CASES)/scan_cut.log,\
+	  $(call simulate_netlist,scan_shift_tb,$(call SCAN_FILES,$(CHECKS_CASES)/scan_cut.v),$(SCAN_PLUSARGS)),\
+	  bits wrong)
+	@printf 'chain 0 12 0\nchain one\n' > $(CHECKS_CASES)/chains_unparsed.txt
+	@$(call expect_failure,scan-shift,$(CHECKS_CASES)/scan_unparsed.log,\
+	  $(call simulate_netlist,scan_shift_tb,$(call SCAN_FILES,$(FINAL_NETLIST)),\
+	    +chains=$(CHECKS_CASES)/chains_unparsed.txt +pattern=tests/cases/scan_shift.txt),\
+	  unparsed line)
+	@$(call expect_failure,scan-chains,$(CHECKS_CASES)/chains_missing.log,\
+	  CHAINS_DEF=$(CHECKS_CASES)/missing.def CHAINS_LEFS="$(LAYOUT_LEFS)" \
+	  CHAINS_FILE=$(CHECKS_CASES)/missing.txt CHAINS_COUNT=$(SCAN_CHAIN_COUNT) $(OPENROAD_RUN) scripts/scan_chains.tcl,\
+	  missing)
+
+# ------------------------------------------------------------------------------
+# Control outputs after reset
+# ------------------------------------------------------------------------------
+
+RESET_FILES     = $(SIM_SRAM) $(SIM_CELLS) $(1) tests/reset/reset_known_tb.sv
+RESET_PLUSARGS := +schedule=tests/cases/reset_known.txt
+
+check-reset-known: $(DESIGN_FILES) $(SIM_SRAM) tests/reset/reset_known_tb.sv tests/cases/reset_known.txt
+	@$(call run_check,reset-known,$(CHECKS_DIR)/reset/rtl.log,\
+	  $(call simulate_rtl,reset_known_tb,$(call RESET_FILES,$(DESIGN_FILES)),$(RESET_PLUSARGS)))
+
+check-reset-known-netlist: $(FINAL_NETLIST) $(SIM_SRAM) tests/reset/reset_known_tb.sv tests/cases/reset_known.txt
+	@$(call run_check,reset-known,$(CHECKS_RUN)/reset/netlist.log,\
+	  $(call simulate_netlist,reset_known_tb,$(call RESET_FILES,$(FINAL_NETLIST)),$(RESET_PLUSARGS)))
+
+# An unknown cand_in_valid in one cycle, runs with resets left out, and an
+# unparsed schedule
+check-reset-known-selftest: $(DESIGN_FILES) $(FINAL_NETLIST) $(SIM_SRAM) tests/reset/reset_known_tb.sv
+	@$(call expect_failure,reset-known,$(CHECKS_DIR)/reset/unknown_input.log,\
+	  $(call simulate_rtl,reset_known_tb,$(call RESET_FILES,$(DESIGN_FILES)),$(RESET_PLUSARGS) +unknown_valid_cycle=100),\
+	  unknown control outputs)
+	@$(call expect_failure,reset-known,$(CHECKS_DIR)/reset/no_reset.log,\
+	  $(call simulate_rtl,reset_known_tb,$(call RESET_FILES,$(DESIGN_FILES)),$(RESET_PLUSARGS) +core_reset_ns=0 +ring_reset_ns=0),\
+	  unknown control outputs)
+	@$(call expect_failure,reset-known,$(CHECKS_RUN)/reset/no_ring_reset.log,\
+	  $(call simulate_netlist,reset_known_tb,$(call RESET_FILES,$(FINAL_NETLIST)),$(RESET_PLUSARGS) +ring_reset_ns=0),\
+	  unknown control outputs)
+	@printf 'traffic 10 50 50 bursts\n' > $(CHECKS_DIR)/reset/schedule_unparsed.txt
+	@$(call expect_failure,reset-known,$(CHECKS_DIR)/reset/unparsed.log,\
+	  $(call simulate_rtl,reset_known_tb,$(call RESET_FILES,$(DESIGN_FILES)),+schedule=$(CHECKS_DIR)/reset/schedule_unparsed.txt),\
+	  unparsed line)
+
+# ------------------------------------------------------------------------------
+# Hold buffer area
+# ------------------------------------------------------------------------------
+
+CHECK_HOLD = HOLD_DEF=$(1) HOLD_LEFS="$(LAYOUT_LEFS)" HOLD_MAX_PCT=$(HOLD_MAX_PCT) \
+             HOLD_PREFIX=$(HOLD_PREFIX) $(OPENROAD_RUN) scripts/check_hold_area.tcl
+
+check-hold-area: $(FINAL_DEF)
+	@$(call run_check,hold-area,$(CHECKS_RUN)/hold_area.log,$(call CHECK_HOLD,$(FINAL_DEF)))
+
+# Hold buffers added to 8.3% of the cell area, and no layout
+check-hold-area-selftest: $(CHECKS_CASES)/cases.log
+	@$(call expect_failure,hold-area,$(CHECKS_CASES)/hold_over.log,$(call CHECK_HOLD,$(CHECKS_CASES)/hold_over.def),\
+	  limit under)
+	@$(call expect_failure,hold-area,$(CHECKS_CASES)/hold_missing.log,$(call CHECK_HOLD,$(CHECKS_CASES)/missing.def),\
+	  missing)
+
+# ------------------------------------------------------------------------------
+# Clock gating
+# ------------------------------------------------------------------------------
+
+CHECK_GATING = GATING_DEF=$(1) GATING_LEFS="$(LAYOUT_LEFS)" GATING_MIN_PCT=$(GATING_MIN_PCT) \
+               $(OPENROAD_RUN) scripts/check_clock_gating.tcl
+
+check-clock-gating: $(FINAL_DEF)
+	@$(call run_check,clock-gating,$(CHECKS_RUN)/clock_gating.log,$(call CHECK_GATING,$(FINAL_DEF)))
+
+# Lane gates bypassed, one flop clocked through an AND gate, and no layout
+check-clock-gating-selftest: $(CHECKS_CASES)/cases.log
+	@$(call expect_failure,clock-gating,$(CHECKS_CASES)/gates_bypassed.log,\
+	  $(call CHECK_GATING,$(CHECKS_CASES)/gates_bypassed.def),under $(GATING_MIN_PCT)%)
+	@$(call expect_failure,clock-gating,$(CHECKS_CASES)/clock_through_and.log,\
+	  $(call CHECK_GATING,$(CHECKS_CASES)/clock_through_and.def),behind cells that are no buffer)
+	@$(call expect_failure,clock-gating,$(CHECKS_CASES)/gating_missing.log,\
+	  $(call CHECK_GATING,$(CHECKS_CASES)/missing.def),missing)
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets on the final layout
+# ------------------------------------------------------------------------------
+
+check-floorplan-final: $(FINAL_DEF) $(LAYOUT_DIR)/settings.txt
+	@mkdir -p $(CHECKS_RUN)
+	@status=0; $(call CHECK_FLOORPLAN,$(FINAL_DEF)) > $(CHECKS_RUN)/floorplan.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(CHECKS_RUN)/floorplan.log; \
+	tail -1 $(CHECKS_RUN)/floorplan.log | grep -q '^check_floorplan: all passed$$' && test $$status -eq 0 \
+	  || { echo "FAIL floorplan: see $(CHECKS_RUN)/floorplan.log"; exit 1; }
+
+# The broken copies of the placed layout's self-test, made from this one
+check-floorplan-final-selftest: $(FINAL_DEF) $(LAYOUT_DIR)/settings.txt
+	@rm -rf $(CHECKS_RUN)/floorplan_cases
+	@mkdir -p $(CHECKS_RUN)/floorplan_cases
+	@CHECK_DEF=$(FINAL_DEF) CHECK_LEFS="$(LAYOUT_LEFS)" SELFTEST_DIR=$(CHECKS_RUN)/floorplan_cases \
+	  $(OPENROAD_RUN) scripts/check_floorplan_cases.tcl > $(CHECKS_RUN)/floorplan_cases/cases.log 2>&1
+	@for expect in $(CHECKS_RUN)/floorplan_cases/*.expect; do \
+	  name=$$(basename $$expect .expect); \
+	  log=$(CHECKS_RUN)/floorplan_cases/$$name.log; \
+	  if $(call CHECK_FLOORPLAN,$(CHECKS_RUN)/floorplan_cases/$$name.def) > $$log 2>&1; then \
+	    echo "selftest: floorplan passed $$name but must fail"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$(cat $$expect):" $$log || { echo "selftest: $$name failed without a FAIL $$(cat $$expect) line"; exit 1; }; \
+	  echo "selftest: floorplan fails $$name: $$(grep -m1 '^FAIL' $$log)"; \
+	done
