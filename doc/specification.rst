@@ -252,7 +252,10 @@ placement. No chain ends on the first stage of a synchronizer.
 Every pipeline data register, every window slot, the bucket flops in groups
 of 32 and every counter bank are clocked through ``clock_gate`` (sdlclkp_4)
 with the stage's load condition as enable and ``scan_en`` as test enable.
-Valid flags, drop marks and handshake flops stay on the free clock.
+Valid flags, drop marks and handshake flops stay on the free clock. These
+are about 430 of 11,142 flops (3.9%), so at least 95% of the flops must be
+behind a clock gate. One ungated 64-bit stage in all four lanes (256 flops)
+would already bring the share under that bar.
 
 4 Memories and wrappers
 =======================
