@@ -9,6 +9,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include tools/poppy.mk
+include tools/poppy_bench.mk
 include scripts/checks.mk
 -include tb/bench.mk
 

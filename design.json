@@ -45,7 +45,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "senna_spm_tb",
+    "files": [
+      "tb/senna_model.sv",
+      "tb/senna_check.sv",
+      "tb/senna_traffic.sv",
+      "tb/senna_spm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=points",
+      "+test=window",
+      "+test=ring +ring_phase_ns=3.1 +crossing=1",
+      "+test=ring +ring_phase_ns=31.7",
+      "+test=resets +ring_phase_ns=1.3",
+      "+test=resets +ring_phase_ns=19.9",
+      "+test=apply",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +ring_phase_ns=11.4"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/senna_model.sv",
   "macros": [

@@ -217,7 +217,9 @@ module bucket_store (
 
     assign group_set = write_enable && (p2_bucket[8:5] == 4'(group));
 
-    clock_gate u_gate (.clk(clk), .enable(clear || group_set), .test_enable(scan_en), .gated_clk(group_clk));
+    // The gate also opens in reset, so that a model with an edge-triggered
+    // reset clears the group even when the reset is low from the start
+    clock_gate u_gate (.clk(clk), .enable(clear || group_set || !rst_n), .test_enable(scan_en), .gated_clk(group_clk));
 
     always_ff @(posedge group_clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -58,9 +58,11 @@ module event_counters
 
     assign bank_increment = increment[3 * bank +: 3];
 
+    // The gate also opens in reset, so that a model with an edge-triggered
+    // reset clears the bank even when the reset is low from the start
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (|bank_increment),
+      .enable      (|bank_increment || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
     );
