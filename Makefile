@@ -29,10 +29,10 @@ help:
 
 # Sign-off groups that need only the sources
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Synthesis and layout through placement, with the checks of each netlist
-ci-flow: check-approved-selftest synth place check-approved check-floorplan \
+ci-flow: check-approved-selftest synth place $(LAYOUT_DIR)/placed.v check-approved check-floorplan \
          check-floorplan-selftest eqcheck-place early
 
 ci:

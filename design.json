@@ -55,7 +55,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=points",

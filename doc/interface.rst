@@ -427,6 +427,17 @@ With both resets low together, each must meet its own minimum length. The
 ports open at the fixed edge of section 7.1 when its conditions hold, and
 otherwise within the bound given there.
 
+7.5 Scan mode
+-------------
+
+With ``scan_mode`` high, both reset synchronizers are bypassed and the ring
+node is clocked from ``clk``, so the tester controls each reset directly.
+Section 7.1 still holds: while ``rst_n`` is low every output valid is low,
+items in flight are lost and the counters are cleared, including a count
+still on its way to its counter. No first accepting edge is stated in scan
+mode. Lowering ``scan_mode`` without a reset leaves the counters and the ring
+node's registers as they are.
+
 8 Meeting requests
 ==================
 

@@ -76,7 +76,9 @@ BENCH_FAULTS := test=workload,perturb=latency \
                 test=points,perturb=hold \
                 test=ring,perturb=pass \
                 test=resets,perturb=idle \
-                test=ring,perturb=status
+                test=ring,perturb=status \
+                test=resets,perturb=violation \
+                test=resets,perturb=scan
 
 bench-faults: $(BENCH_BUILD)/V$(BENCH_TOP)
 	@failed=0; \

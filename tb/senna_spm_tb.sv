@@ -741,8 +741,14 @@ module senna_spm_tb;
     if (ring_rise_time > later)
       later = ring_rise_time;
     bound = edges_within(later - $realtime + 12.0 * ring_period_ns + 12.0 * period_ns) + 1;
-    if ($realtime - rst_fall_time >= 8.0 * ring_period_ns - 0.01 && ring_rst_n === 1'b1
-        && $realtime - ring_rise_time >= 8.0 * ring_period_ns) begin
+    // In scan mode rst_n reaches the core without its synchronizer and no
+    // opening edge is stated, so any edge within twice the bound is taken
+    if (scan_mode === 1'b1) begin
+      port_state = PORTS_PENDING;
+      open_lo    = clk_edge + 1;
+      open_hi    = clk_edge + 2 * bound;
+    end else if ($realtime - rst_fall_time >= 8.0 * ring_period_ns - 0.01 && ring_rst_n === 1'b1
+                 && $realtime - ring_rise_time >= 8.0 * ring_period_ns) begin
       port_state = PORTS_SCHEDULED;
       open_edge  = clk_edge + (perturb == "open" ? 5 : 6);
     end else begin
@@ -1818,6 +1824,81 @@ module senna_spm_tb;
     probe(name);
   endtask
 
+  // rst_n in mid-traffic with scan_mode high, where the ring node runs on clk
+  // and the bench keeps the ring idle
+  task automatic scan_mode_resets();
+    ring_configure(setting_a);
+    clk_cycles(2);
+    scan_mode = 1'b1;
+    scan_en   = 1'b0;
+    clk_cycles(4);
+    fork
+      traffic(400);
+      begin
+        clk_cycles(120);
+        if (perturb == "scan") begin
+          @(posedge clk);
+          #1.0;
+          rst_n = 1'b0;
+          #(8.0 * ring_period_ns);
+          rst_n = 1'b1;
+        end else
+          core_reset(8.0 * ring_period_ns);
+      end
+    join
+    drain();
+    if (port_state != PORTS_OPEN)
+      fail("ports closed 250 cycles after a core reset in scan mode");
+
+    // A pulse on rst_n between two clk edges, half a cycle to three cycles after
+    // a contract violation. Outside scan mode the reset synchronizer holds the
+    // core in reset over clk edges, which would clear a count flop that lacks
+    // its reset. The counters are read after scan_mode falls, with no reset in
+    // between, since a reset would clear them.
+    for (int half = 0; half < 6; half++) begin
+      plan_candidate(0, 1, shaped(50, 8'hff, 1400, 0));
+      plan_candidate(DEPTH, 0, shaped(40, 8'h00, 1400, 1500));
+      play();
+      repeat (half)
+        @(clk);
+      #1.0;
+      core_reset_assert();
+      #(period_ns / 4.0);
+      core_reset_release();
+      while (clk_edge <= open_hi)
+        @(negedge clk);
+      if (port_state == PORTS_PENDING)
+        open_ports();
+      scan_mode = 1'b0;
+      ring_idle(8);
+      read_counters();
+      for (int n = 0; n < COUNTERS; n++)
+        expect_counter($sformatf("rst_n pulse in scan mode %0d half cycles after a violation", half),
+                       n, perturb == "violation" && n == 14 ? 1 : 0);
+      scan_mode = 1'b1;
+      clk_cycles(4);
+    end
+
+    // scan_mode falls under both resets, and the releases meet the fixed edge.
+    // Traffic runs over the release, since the bench finds the opening edge by
+    // the first item that leaves.
+    fork
+      traffic(250);
+      begin
+        clk_cycles(20);
+        ring_reset_assert();
+        core_reset_assert();
+        #(2.0 * ring_period_ns);
+        scan_mode = 1'b0;
+        #(2.0 * ring_period_ns);
+        ring_reset_release();
+        #(8.0 * ring_period_ns);
+        core_reset_release();
+      end
+    join
+    probe_after_reset("both resets after scan mode");
+  endtask
+
   task automatic test_resets();
     longint    values [COUNTERS];
     settings_t s;
@@ -1933,6 +2014,24 @@ module senna_spm_tb;
         expect_counter($sformatf("counters after a core reset %0d cycles into a snapshot", i), n, 0);
     end
 
+    // rst_n falling half a cycle to two cycles after a contract violation,
+    // while the counts of the late candidate are still on their way
+    for (int half = 0; half < 4; half++) begin
+      plan_candidate(0, 1, shaped(50, 8'hff, 1200, 0));
+      plan_candidate(DEPTH, 0, shaped(40, 8'h00, 1200, 1300));
+      play();
+      repeat (half)
+        @(clk);
+      #1.0;
+      core_reset_assert();
+      #(8.0 * ring_period_ns);
+      core_reset_release();
+      read_counters();
+      for (int n = 0; n < COUNTERS; n++)
+        expect_counter($sformatf("core reset %0d half cycles after a violation", half), n,
+                       perturb == "violation" && n == 14 ? 1 : 0);
+    end
+
     // ring_rst_n starting in each ring cycle of an apply transfer
     steps = int'(transfer_ns / ring_period_ns) + 2;
     for (int i = 0; i < steps; i++) begin
@@ -1960,6 +2059,8 @@ module senna_spm_tb;
         ring_cycle(read_word(ADDR_COUNTER + n), out);
       end
     end
+
+    scan_mode_resets();
 
     // A core reset that is too short for the fixed edge opens within the bound
     ring_configure(setting_a);
