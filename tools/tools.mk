@@ -199,3 +199,15 @@ LAYOUT_DIR   ?= build/layout
 .PHONY: eqcheck-place
 eqcheck-place: $(LAYOUT_DIR)/placed.v
 	$(call run_eqcheck,$(EQ_PLACE_DIR),$(LAYOUT_DIR)/placed.v)
+
+# ------------------------------------------------------------------------------
+# Layout tool settings
+# ------------------------------------------------------------------------------
+
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it, and a
+# limit under 0.3 ns only deepened the tree (5.5 ns of latency at 0.2 against
+# 4.4). Clock gates and the ring clock mux keep their single instances.
+export CTS_TOOL_ARGS   := -max_skew 0.3 -no_gate_clones
+
+# Settings that the layout hooks source at every stage
+export LAYOUT_TOOL_TCL := $(abspath tools/layout.tcl)
