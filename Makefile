@@ -15,7 +15,7 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/senna_spm.toml
 
-.PHONY: help ci ci-signoff ci-flow clean
+.PHONY: help ci ci-signoff ci-flow signoff signoff-layout clean
 
 help:
 	@echo "make ci           landing checks (the README's test command)"
@@ -37,6 +37,22 @@ ci-flow: check-approved-selftest synth place $(LAYOUT_DIR)/placed.v check-approv
 
 ci:
 	@$(MAKE) --no-print-directory ci-signoff ci-flow
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every stage from the RTL to the GDS and the hand-off views
+signoff-layout: synth place cts route finish views $(LAYOUT_DIR)/final.v
+
+# The sign-off run first, then the project's own checks; any failure fails
+signoff: signoff-layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -v > build/signoff.log 2>&1 || status=1; \
+	tail -1 build/signoff.log; \
+	$(MAKE) --no-print-directory check-approved checks checks-selftest \
+	    check-approved-selftest check-floorplan-selftest || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/synth build/layout build/eq build/cells build/bench

@@ -99,3 +99,83 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/padding.tcl
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree is built from the approved clock cells alone. The options that only
+# the router takes come from the tools' include as CTS_TOOL_ARGS.
+export CTS_ARGS = -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+                             sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 \
+                             sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
+                  -root_buf sky130_fd_sc_hd__clkbuf_16 $(CTS_TOOL_ARGS)
+
+# Port delays follow the tree, so repair waits for the SDC to be read again
+# behind it, in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT)/flow/stage_setup.tcl
+export POST_CTS_TCL           = $(PROJECT)/flow/cts.tcl
+
+# The hooks time both modes. SDC_FILE is gone by then, so the files go under
+# names of their own.
+export TIMING_SDC = $(SDC)
+export SHIFT_SDC  = $(PROJECT)/constraints/shift.sdc
+
+# Ports held constant in every mode, whose nets repair leaves alone, and the
+# span in um above which their drivers get a drive of at least 8
+export STATIC_PORTS     = scan_mode
+export STATIC_NET_SPAN  = 150
+export STATIC_NET_DRIVE = 8
+
+# Repair estimates wires with the kit's typical values, and sign-off extracts
+# the fast corner with minimum RC, so hold keeps 0.1 ns in hand.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN  = 0.1
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/antennas.tcl
+
+# Capacity taken off each layer, in place of the platform's 0.2 on all. With
+# 0.45 and 0.35 on met1 and met2 the window's compare logic overflowed; with
+# these the global route has no overflow and detailed routing ends clean.
+export ROUTING_ADJUSTMENTS = met1 0.25 met2 0.2 met3 0 met4 0
+
+# The stock repair at this stage has no ratio margin, so the hook repairs
+# instead.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export ANTENNA_DIODE                = sky130_fd_sc_hd__diode_2
+export ANTENNA_RATIO_MARGIN         = 30
+
+# Detailed routing starts only if setup slack in every scene is above this.
+export ROUTE_SLACK_FLOOR = -0.2
+
+# ------------------------------------------------------------------------------
+# Detailed routing and fill
+# ------------------------------------------------------------------------------
+
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/stage_setup.tcl
+
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
+                    sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# Metal fill to the kit's least densities
+export USE_FILL = 1
+
+# Static drop is sign-off's, so the final report skips it.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The kit's rules from its calibre data, maximum RC at the slow corner and
+# minimum at the fast one
+RC_RULES_DIR      = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RC_RULES_SLOW = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+export RC_RULES_FAST = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre

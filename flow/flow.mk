@@ -131,3 +131,164 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def
 $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/placed.def scripts/write_netlist.tcl
 	NETLIST_DEF=$< NETLIST_LEFS="$(LAYOUT_LEFS)" NETLIST_FILE=$@ \
 	  openroad -no_splash -exit scripts/write_netlist.tcl
+
+# ------------------------------------------------------------------------------
+# Stages behind placement
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR    ?= build/handoff
+HANDOFF_NAME    = senna_spm
+LAYOUT_REPORTS  = $(LAYOUT_DIR)/reports
+
+.PHONY: cts route finish views route-picture FORCE
+FORCE:
+
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds their checksums and the flow's settings of the stage, and is
+# rewritten only when these differ. $(1) is the stamp, $(2) the files and $(3)
+# the settings.
+define stage_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && $(LAYOUT_FLOW) $(addprefix print-,$(3)); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; \
+	 else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# Each stage starts from the DEF of the one before, read into the flow's
+# results under the stem $(2), with an SDC that reads the project's. Behind the
+# tree ($(3) = 1) the clocks are propagated.
+define stage_from_def
+	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/$(2).odb
+	STAGE_DEF=$(abspath $(1)) STAGE_DB=$(abspath $(LAYOUT_RESULTS))/$(2).odb \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/stage_db.tcl) RUN_LOG_NAME_STEM=$(2)_from_def
+	test -f $(LAYOUT_RESULTS)/$(2).odb
+	printf '%s\n' $(if $(3),'set ::clock_tree_built 1') 'source $(abspath $(SDC))' \
+	  > $(LAYOUT_RESULTS)/$(2).sdc
+endef
+
+STAGE_FILES    = flow/stage_db.tcl flow/stage_setup.tcl flow/padding.tcl flow/modes.tcl \
+                 flow/cells.tcl flow/static_nets.tcl $(wildcard constraints/*.sdc) \
+                 $(LAYOUT_CELL_FILES) $(LAYOUT_TOOL_TCL)
+STAGE_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER \
+                 MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+                 MATCH_CELL_FOOTPRINT NUM_CORES STATIC_PORTS STATIC_NET_SPAN STATIC_NET_DRIVE
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+CTS_FILES    = $(LAYOUT_DIR)/placed.def flow/cts.tcl $(STAGE_FILES)
+CTS_SETTINGS = $(STAGE_SETTINGS) CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL
+
+cts: $(LAYOUT_DIR)/cts.def
+
+$(LAYOUT_DIR)/cts.stamp: FORCE
+	@test -f $(LAYOUT_DIR)/placed.def || $(MAKE) --no-print-directory place
+	$(call stage_stamp,$@,$(CTS_FILES),$(CTS_SETTINGS))
+
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.stamp
+	rm -f $(LAYOUT_RESULTS)/[4-6]_* $(LAYOUT_REPORTS)/[4-6]_* $(LAYOUT_REPORTS)/cts_* \
+	  $(LAYOUT_REPORTS)/grt_* $(LAYOUT_REPORTS)/drt_* $(LAYOUT_REPORTS)/final_* \
+	  $(LAYOUT_REPORTS)/congestion*
+	$(call stage_from_def,$(LAYOUT_DIR)/placed.def,3_place)
+	$(LAYOUT_FLOW) do-cts
+	$(call write_stage_defs,4_cts)
+	cp $(LAYOUT_DIR)/4_cts.def $@
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+ROUTE_FILES    = $(LAYOUT_DIR)/cts.def flow/global_route.tcl flow/antennas.tcl $(STAGE_FILES)
+ROUTE_SETTINGS = $(STAGE_SETTINGS) PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL ROUTING_ADJUSTMENTS \
+                 GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
+                 ROUTE_SLACK_FLOOR PRE_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS \
+                 MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
+
+route: $(LAYOUT_DIR)/routed.def $(LAYOUT_DIR)/routed.png
+
+$(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.def FORCE
+	$(call stage_stamp,$@,$(ROUTE_FILES),$(ROUTE_SETTINGS))
+
+# Global routing stops on overflow, and its hook stops on setup slack below
+# the floor, so detailed routing starts only from a clean global route.
+$(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/route.stamp
+	rm -f $(LAYOUT_RESULTS)/[5-6]_* $(LAYOUT_REPORTS)/[5-6]_* $(LAYOUT_REPORTS)/grt_* \
+	  $(LAYOUT_REPORTS)/drt_* $(LAYOUT_REPORTS)/final_* $(LAYOUT_REPORTS)/congestion*
+	$(call stage_from_def,$(LAYOUT_DIR)/cts.def,4_cts,1)
+	$(LAYOUT_FLOW) do-5_1_grt
+	$(call write_stage_defs,5_1_grt)
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_stage_defs,5_route)
+	cp $(LAYOUT_DIR)/5_route.def $@
+
+route-picture: $(LAYOUT_DIR)/routed.png
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/routed.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_FILE=$@ \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+
+# ------------------------------------------------------------------------------
+# Fill, GDS, netlist and parasitics
+# ------------------------------------------------------------------------------
+
+FINISH_FILES    = $(LAYOUT_DIR)/routed.def flow/parasitics.tcl scripts/gds_pins.py $(STAGE_FILES)
+FINISH_SETTINGS = $(STAGE_SETTINGS) USE_FILL FILL_CONFIG RC_RULES_SLOW RC_RULES_FAST GDS_FILES \
+                  KLAYOUT_TECH_FILE
+FINISH_OUTPUTS  = $(addprefix $(LAYOUT_DIR)/final,.def .gds .v _slow.spef _fast.spef)
+
+# The platform's technology file streams metal fill to layers that no deck
+# reads, so a copy maps it to the kit's fill layers.
+FILL_LOWER  = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';
+FILL_UPPER  = 'met4.FILL : 51/28';'met5.FILL : 59/28';
+FILL_LAYERS = $(FILL_LOWER)$(FILL_UPPER)
+LAYOUT_LYT  = $(LAYOUT_DIR)/objects/fill_layers.lyt
+
+finish: $(FINISH_OUTPUTS)
+
+$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/routed.def FORCE
+	$(call stage_stamp,$@,$(FINISH_FILES),$(FINISH_SETTINGS))
+
+$(FINISH_OUTPUTS) &: $(LAYOUT_DIR)/finish.stamp
+	rm -f $(LAYOUT_RESULTS)/6_* $(LAYOUT_REPORTS)/6_* $(LAYOUT_REPORTS)/final_*
+	$(call stage_from_def,$(LAYOUT_DIR)/routed.def,5_route,1)
+	$(LAYOUT_FLOW) do-finish
+	mkdir -p $(dir $(LAYOUT_LYT))
+	sed "s|layer_map('areaid.analog|layer_map($(FILL_LAYERS)'areaid.analog|" \
+	  $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(LAYOUT_LYT)
+	$(LAYOUT_FLOW) do-gds KLAYOUT_TECH_FILE=$(abspath $(LAYOUT_LYT))
+	klayout -zz -rd input=$(LAYOUT_RESULTS)/6_final.gds -rd output=$(LAYOUT_DIR)/final.gds \
+	  -rd top=$(HANDOFF_NAME) -r scripts/gds_pins.py
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	SPEF_SLOW=$(abspath $(LAYOUT_DIR))/final_slow.spef \
+	SPEF_FAST=$(abspath $(LAYOUT_DIR))/final_fast.spef \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/parasitics.tcl) RUN_LOG_NAME_STEM=6_parasitics
+	test -s $(LAYOUT_DIR)/final_slow.spef && test -s $(LAYOUT_DIR)/final_fast.spef
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF_COPIES = .gds .def .v _slow.spef _fast.spef
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_NAME),$(HANDOFF_COPIES) .sdc _shift.sdc \
+                   .lef _slow.lib _fast.lib)
+
+views: $(HANDOFF_VIEWS)
+
+$(LAYOUT_DIR)/views.stamp: $(FINISH_OUTPUTS) FORCE
+	$(call stage_stamp,$@,$(FINISH_OUTPUTS) flow/views.tcl $(STAGE_FILES),$(STAGE_SETTINGS))
+
+# Each timing view is written in a session with its corner alone.
+$(HANDOFF_VIEWS) &: $(LAYOUT_DIR)/views.stamp
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	$(foreach file,$(HANDOFF_COPIES),\
+	  cp $(LAYOUT_DIR)/final$(file) $(HANDOFF_DIR)/$(HANDOFF_NAME)$(file);)
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) VIEW_STEP=abstract \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_abstract
+	$(foreach corner,slow fast,HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) VIEW_STEP=timing \
+	  $(LAYOUT_FLOW) run CORNERS=$(corner) RUN_SCRIPT=$(abspath flow/views.tcl) \
+	  RUN_LOG_NAME_STEM=views_$(corner);)
+	ls -l $(HANDOFF_VIEWS)

@@ -9,8 +9,8 @@ design  = "design.json"
 # build/layout and the flow's results below it
 [files]
 synth = "build/synth/senna_spm.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "build/layout/final.def"
+gds   = "build/layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

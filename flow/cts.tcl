@@ -1,0 +1,56 @@
+# ==============================================================================
+# cts.tcl    Timing repair behind the clock tree
+# ==============================================================================
+
+source [file join [file dirname [info script]] modes.tcl]
+
+# ------------------------------------------------------------------------------
+# Barred cells
+# ------------------------------------------------------------------------------
+
+# A barred cell that an earlier step left takes the weakest approved drive of
+# its family above its own, such as o21ai_1 for o21ai_0.
+source [file join [file dirname [info script]] cells.tcl]
+
+set drives [approved_drives]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![barred $name] || ![regexp {^(.*)_(\d+)$} $name -> family drive]} {
+    continue
+  }
+  set master [stronger_master $drives $family $drive 0]
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+utl::info FLW 943 "$swapped barred cells swapped for approved ones"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival at the registers, which the
+# SDC reads off the tree, so both modes are read again now.
+read_modes
+estimate_parasitics -placement
+
+repair_timing_helper
+source [file join [file dirname [info script]] static_nets.tcl]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set report [open [file join $::env(REPORTS_DIR) cts_timing.rpt] w]
+puts $report [join [scene_slacks] "\n"]
+close $report
+set report [file join $::env(REPORTS_DIR) cts_latency.rpt]
+report_clock_latency -scenes slow > $report
+report_clock_latency -scenes fast >> $report
+report_clock_skew -scenes slow >> $report
+report_clock_skew -hold -scenes fast >> $report

@@ -1,0 +1,44 @@
+# ==============================================================================
+# parasitics.tcl    Extraction at both corners and the final timing
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] modes.tcl]
+
+load_design 6_final.odb 6_final.sdc
+read_modes
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
+write_spef $::env(SPEF_SLOW)
+extract_parasitics -ext_model_file $::env(RC_RULES_FAST)
+write_spef $::env(SPEF_FAST)
+
+foreach {scene spef} [list slow $::env(SPEF_SLOW) shift_slow $::env(SPEF_SLOW) \
+                           fast $::env(SPEF_FAST) shift_fast $::env(SPEF_FAST)] {
+  read_spef -corner $scene $spef
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set report [file join $::env(REPORTS_DIR) final_timing.rpt]
+set channel [open $report w]
+puts $channel [join [scene_slacks] "\n"]
+close $channel
+foreach scene {slow fast shift_slow shift_fast} {
+  report_tns -max >> $report
+  report_checks -path_delay max -scenes $scene -group_path_count 3 -format end >> $report
+  report_checks -path_delay min -scenes $scene -group_path_count 3 -format end >> $report
+}
+report_checks -path_delay max -scenes slow >> $report
+report_checks -path_delay min -scenes fast >> $report
+report_clock_latency -scenes slow >> $report
+report_clock_latency -scenes fast >> $report
+report_clock_skew -scenes slow >> $report
+report_clock_skew -hold -scenes fast >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
