@@ -284,6 +284,25 @@ starting utilization of 45%, the core is (2.276 + 0.45) / 0.45 = 6.06 mm2,
 which at twice as wide as tall is 3.48 x 1.74 mm. The outline is fixed at RTL
 freeze from the measured cell area.
 
+The RTL was frozen at commit b0771a7. The first routed layout of that RTL
+(run R2) measured the areas listed below.
+
+==========================  ============
+Item                        Area, um2
+==========================  ============
+Standard cells (no fill)    603,011
+Tap cells                   62,575
+SRAMs                       2,276,308
+Total                       2,941,894
+==========================  ============
+
+At 45% this gives a core of 6.54 mm2, or 3.616 x 1.808 mm at twice as wide as
+tall, with a street of 1808 - 2 x 416.54 = 975 um. With the SRAM port-0
+channels outside the core (43.5 um north, 46.2 um south) and 40 um west and
+east, the die is about 3.70 x 1.90 mm. The trial layouts still use a core of
+3.936 x 1.610 mm (46.4%), which holds the street at the planned 777 um, and
+move to the frozen outline with the next layout.
+
 5.2 Macros and street
 ---------------------
 

@@ -7,10 +7,13 @@ design  = "design.json"
 
 # The layout paths follow flow/flow.mk, which keeps each stage's DEF in
 # build/layout and the flow's results below it
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/senna_spm.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
