@@ -20,9 +20,11 @@ lines were these::
     PASS  placement     4 of 4       PASS  sdc          21 of 21
     PASS  antenna       1 of 1       PASS  ir            2 of 2
     PASS  rtl           6 of 6       PASS  lvs          10 of 10
-    PASS  mutants       2 of 2       FAIL  electrical   17 of 19
-    PASS  macros        7 of 7
-    PASS  parasitics    3 of 3
+    PASS  mutants       2 of 2       PASS  drc           3 of 3
+    PASS  macros        7 of 7       PASS  goals         4 of 4
+    PASS  parasitics    3 of 3       FAIL  electrical   17 of 19
+    SIGNOFF FAIL senna_spm (not signed off): 28 passed; failed: electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
 
 Some of the figures behind them::
 
@@ -44,7 +46,10 @@ register of P1, through the zone decode, the hash and the 512-to-1 flag
 selection, as the plan expected. Hold at the fast corner is set by the scan
 path between window slots, which the flow repairs with 0.1 ns in hand. The
 one failing item is the slew of four pins, whose cause and the runs that
-followed are in runs/slew_margin.rst. It stands in signoff/pending.
+followed are in runs/slew_margin.rst. Its two rows were added to
+signoff/pending while the run was going, so the verdict line reads FAIL
+rather than OPEN. The run took 70 minutes, 57 of them in DRC, and wrote
+runs/signoff.csv with ``--record``.
 
 The IR drop is that of the block fed at all 59 of its met5 supply pins, as
 the chip's straps will feed it, with 8 mW assumed for each SRAM, so it is an
