@@ -25,7 +25,7 @@ Each figure names the run record or report that gave it; runs are listed in
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +2.13 ns (func), +9.46 ns (shift) | R2 sign-off |
+| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +2.02 ns (func), +5.35 ns (shift) | R2 sign-off |
 | Hold, every corner and mode | met | +0.10 ns at ff, func and shift | R2 sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | 4 pins over 0.5 ns by up to 30 ps | R2, runs/slew_margin.rst |
 | Cells | about 34,000 | 29,148 synthesized at depth 32 | runs/window_depth.rst |
