@@ -100,3 +100,15 @@ max    = 7
 figure = "candidate_latency_over_depth"
 value  = "bench_max_candidate_latency_cycles - bench_window_depth"
 max    = 6
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: cells, taps and SRAMs of 2.942 mm2 at 45% give a core of
+# 3.616 x 1.808 mm, and the SRAM port-0 channels outside it a die of about
+# 3.70 x 1.90 mm (7.02 mm2)
+[[goal]]
+figure = "die_area_um2"
+min    = 6.95e6
+max    = 7.20e6
