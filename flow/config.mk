@@ -42,16 +42,19 @@ export DONT_USE_CELLS = $(strip $(file < $(CELLS_DIR)/dont_use.txt))
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline holds the placed cells, taps and SRAMs (2.85 mm2 at a window
-# depth of 24) at 45% of the core. The core starts on the site and row grid at
-# (40.02, 46.24) and ends at (3975.78, 1656.48), so it is 3935.76 um
-# (8556 sites) by 1610.24 um (592 rows). The SRAMs sit flush with its north
-# and south edges, which puts the top edge of both rows 0.48 um above a
-# 6.9 um global routing line and leaves a street of 777.16 um between them.
-# The margins outside the core on the north (43.52 um) and south (46.24 um)
-# are the SRAMs' port-0 channels.
-export DIE_AREA  = 0 0 4020 1700
-export CORE_AREA = 40.02 46.24 3975.78 1656.48
+# The outline was fixed at RTL freeze from the first routed layout: cells of
+# 0.603 mm2, taps of 0.063 mm2 and SRAMs of 2.276 mm2 (2.942 mm2) at 45% of
+# the core give 6.54 mm2, or 3.616 x 1.808 mm at 2:1. On the site and row grid
+# the core starts at (40.02, 46.24) and is 3616.06 um (7861 sites) by
+# 1803.36 um (663 rows), the nearest height that keeps both SRAM tops in the
+# routing-line window: the south tops lie 0.48 um and the north tops 0.40 um
+# above a 6.9 um global routing line (664 or 665 rows give 3.12 and 5.84 um).
+# The street between the SRAM rows is then 970.28 um high and each end of the
+# columns 321.83 um wide. The port-0 channels lie outside the core: 46.24 um
+# on the south and 43.52 um on the north, so the die is 3700 x 1893.12 um
+# (7.005 mm2).
+export DIE_AREA  = 0 0 3700 1893.12
+export CORE_AREA = 40.02 46.24 3656.08 1849.6
 
 export FOOTPRINT_TCL      = $(PROJECT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_insert.tcl
