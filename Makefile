@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include tools/poppy.mk
 include tools/poppy_bench.mk
 include scripts/checks.mk
