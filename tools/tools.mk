@@ -183,8 +183,8 @@ define run_eqcheck
 	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml
 endef
 
-.PHONY: eqcheck-synth
-eqcheck-synth: $(SYNTH_NETLIST)
+.PHONY: equiv-synth
+equiv-synth: $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(EQ_DIR),$(SYNTH_NETLIST))
 
 # ------------------------------------------------------------------------------
@@ -196,8 +196,8 @@ eqcheck-synth: $(SYNTH_NETLIST)
 EQ_PLACE_DIR := build/eq_place
 LAYOUT_DIR   ?= build/layout
 
-.PHONY: eqcheck-place
-eqcheck-place: $(LAYOUT_DIR)/placed.v
+.PHONY: equiv-place
+equiv-place: $(LAYOUT_DIR)/placed.v
 	$(call run_eqcheck,$(EQ_PLACE_DIR),$(LAYOUT_DIR)/placed.v)
 
 # ------------------------------------------------------------------------------
