@@ -34,7 +34,7 @@ ci-signoff:
 
 # Synthesis and layout through placement, with the checks of each netlist
 ci-flow: check-approved-selftest synth place $(LAYOUT_DIR)/placed.v check-approved check-floorplan \
-         check-floorplan-selftest eqcheck-place early
+         check-floorplan-selftest equiv-place early
 
 ci:
 	@$(MAKE) --no-print-directory ci-signoff ci-flow
