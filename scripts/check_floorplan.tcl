@@ -9,6 +9,11 @@ set routing_bottom       met1
 set routing_top          met4
 set sram_count           8
 set chain_spread         0.10
+set core_width_um        3616.0
+set core_height_um       1808.0
+set core_size_margin     0.5
+set aspect_target        2.0
+set aspect_margin        5.0
 set order_slack_um       10.0
 
 set failures 0
@@ -149,6 +154,40 @@ result layers [expr {[llength $outside] == 0}] \
   "[llength $outside] pins or wired nets outside $routing_bottom to $routing_top ($wired nets wired)[expr {[llength $outside] ? ": [lrange $outside 0 4]" : ""}]"
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The rows span the core, since they are cut only around the SRAMs, so the
+# core is read from the layout and compared with the flow's setting.
+set rows [$block getRows]
+set row_x0 [[[lindex $rows 0] getBBox] xMin]
+set row_y0 [[[lindex $rows 0] getBBox] yMin]
+set row_x1 [[[lindex $rows 0] getBBox] xMax]
+set row_y1 [[[lindex $rows 0] getBBox] yMax]
+foreach row $rows {
+  set box [$row getBBox]
+  set row_x0 [expr {min($row_x0, [$box xMin])}]
+  set row_y0 [expr {min($row_y0, [$box yMin])}]
+  set row_x1 [expr {max($row_x1, [$box xMax])}]
+  set row_y1 [expr {max($row_y1, [$box yMax])}]
+}
+result core [expr {$row_x0 == $core_x0 && $row_y0 == $core_y0 && $row_x1 == $core_x1 && $row_y1 == $core_y1}] \
+  "rows span ([um $row_x0], [um $row_y0]) to ([um $row_x1], [um $row_y1]), CORE_AREA [dict get $settings CORE_AREA]"
+
+set core_width  [expr {($row_x1 - $row_x0) / double($dbu)}]
+set core_height [expr {($row_y1 - $row_y0) / double($dbu)}]
+set width_off   [expr {100.0 * ($core_width - $core_width_um) / $core_width_um}]
+set height_off  [expr {100.0 * ($core_height - $core_height_um) / $core_height_um}]
+result core-size [expr {abs($width_off) <= $core_size_margin && abs($height_off) <= $core_size_margin}] \
+  "[format %.2f $core_width] x [format %.2f $core_height] um, frozen $core_width_um x $core_height_um +- $core_size_margin%\
+   ([format %+.2f $width_off]%, [format %+.2f $height_off]%)"
+
+set aspect [expr {$core_width / $core_height}]
+set aspect_off [expr {100.0 * ($aspect - $aspect_target) / $aspect_target}]
+result aspect [expr {abs($aspect_off) <= $aspect_margin}] \
+  "core width over height [format %.3f $aspect], target $aspect_target +- $aspect_margin%"
+
+# ------------------------------------------------------------------------------
 # Utilization
 # ------------------------------------------------------------------------------
 
@@ -169,7 +208,7 @@ foreach inst [$block getInsts] {
   }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
-set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set core_area [expr {double($row_x1 - $row_x0) * ($row_y1 - $row_y0)}]
 set utilization [expr {100.0 * $used / $core_area}]
 result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
   "[format %.1f $utilization]% of the core, target $utilization_target +- $utilization_margin%"

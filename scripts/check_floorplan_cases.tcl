@@ -146,3 +146,21 @@ odb::dbWire_destroy $wire
 set channel [open [file join $out missing_layout.expect] w]
 puts $channel inputs
 close $channel
+
+# The trial outline: rows over a core of 3935.76 x 1610.24 um, last because
+# the layout's own rows are gone after it
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+set trial_x0 [expr {round(40.02 * $dbu)}]
+set trial_y0 [expr {round(46.24 * $dbu)}]
+for {set index 0} {$index < 592} {incr index} {
+  set orient [expr {$index % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block ROW_$index $site $trial_x0 [expr {$trial_y0 + $index * $row_height}] \
+    $orient HORIZONTAL 8556 $site_width
+}
+$block setDieArea [odb::new_Rect 0 0 [expr {4020 * $dbu}] [expr {1700 * $dbu}]]
+write_case trial_outline core-size
