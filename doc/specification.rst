@@ -279,13 +279,9 @@ adds a gate area to each input pin in a run-time copy of the LEF.
 -----------
 
 Utilization counts cells, taps and macros over the core. The eight SRAMs
-cover 8 x 683.1 x 416.54 um, or 2.276 mm2. With about 0.45 mm2 of cells at a
-starting utilization of 45%, the core is (2.276 + 0.45) / 0.45 = 6.06 mm2,
-which at twice as wide as tall is 3.48 x 1.74 mm. The outline is fixed at RTL
-freeze from the measured cell area.
-
-The RTL was frozen at commit b0771a7. The first routed layout of that RTL
-(run R2) measured the areas listed below.
+cover 8 x 683.1 x 416.54 um, or 2.276 mm2. The outline was fixed at RTL
+freeze (commit b0771a7) from the first routed layout of that RTL (run R2),
+which measured the areas listed below.
 
 ==========================  ============
 Item                        Area, um2
@@ -297,11 +293,19 @@ Total                       2,941,894
 ==========================  ============
 
 At 45% this gives a core of 6.54 mm2, or 3.616 x 1.808 mm at twice as wide as
-tall, with a street of 1808 - 2 x 416.54 = 975 um. With the SRAM port-0
-channels outside the core (43.5 um north, 46.2 um south) and 40 um west and
-east, the die is about 3.70 x 1.90 mm. The trial layouts still use a core of
-3.936 x 1.610 mm (46.4%), which holds the street at the planned 777 um, and
-move to the frozen outline with the next layout.
+tall. The core is laid on the site grid (0.46 um) and the row grid (2.72 um)
+from (40.02, 46.24) um, and its height must keep the top edges of both SRAM
+rows 0.4 to 1.6 um above a 6.9 um global routing line (section 5.2). The
+nearest such size is 7861 sites by 663 rows, 3616.06 x 1803.36 um (6.521 mm2,
+aspect ratio 2.005). Its south SRAM tops lie 0.48 um and its north tops
+0.40 um above a routing line, where 664 or 665 rows would give 3.12 or
+5.84 um.
+
+The SRAM port-0 channels lie outside the core, 46.24 um on the south and
+43.52 um on the north, and 40.02 um and 43.92 um are left on the west and
+east. The die is therefore 3700 x 1893.12 um (7.005 mm2). The floorplan check
+holds the core to the frozen size within 0.5%, its aspect ratio to 2.0
+within 5% and the utilization to 45 +- 5%.
 
 5.2 Macros and street
 ---------------------
@@ -309,18 +313,25 @@ move to the frozen outline with the next layout.
 The SRAMs stand in two rows of four. Lane K uses column K, counted from the
 west, with way 0 in the north row in orientation MX (DEF FS) and way 1 in the
 south row in orientation R0 (DEF N). Both port-1 data edges then face a
-central street, which holds all logic. Each SRAM keeps a 40 um channel to the
-core edge for its port-0 data, mask and address pins, and the columns are 80
-um apart for the side pins of both ports. The street is 1740 - 2 x (40 +
-416.54) = 827 um high on the planned outline. Rows are cut in the channels and
-gaps, which carry routing only.
+central street, which holds all logic. Each SRAM sits flush with the core
+edge, and its port-0 data, mask and address pins face the channel outside
+the core. The street is 1803.36 - 2 x 416.54 = 970.28 um high. Rows are cut
+in the gaps and within 5 um of the SRAMs' street edges, and the gaps carry
+routing only.
 
-The four columns take 4 x 683.1 + 3 x 80 = 2972 um, which leaves about 250 um
-at each end of a 3.48 mm core. Input registers sit at the west end of the
-street and output registers at the east end. The lanes run along the SRAM
-edges, and the track window takes the middle of the street. The clock and
-ring pins enter through the north gap between columns 1 and 2, beside the
-ring node.
+The four columns take 4 x 683.1 + 3 x 80 = 2972.4 um, which leaves
+(3616.06 - 2972.4) / 2 = 321.8 um at each end of the core. The columns stand
+80 um apart for the side pins of both ports, and the end columns keep 40 um
+to the end rows. Input registers sit at the west end of the street and
+output registers at the east end. The lanes run along the SRAM edges, and
+the track window takes the middle of the street. The clock and ring pins
+enter through the north gap between columns 1 and 2, beside the ring node.
+
+SRAM columns route cleanly with their top edges just above a 6.9 um global
+routing line, and their edges overflowed with the tops 2.5 um or more above
+one. Each SRAM input that faces the channel is reached from the street
+through a gap or an end, up to 760 um of wire, so it is driven by a buffer of
+its own (buf_8) placed at the mouth of the nearer one.
 
 5.3 Routing and power
 ---------------------
@@ -330,6 +341,93 @@ street, and met5 straps over the whole core, which join the SRAM rings and
 carry the block's supply pins for the chip's straps. Static IR drop must stay
 under 3% per rail, with 8 mW assumed for each SRAM because the macros have no
 power model.
+
+5.4 Clock tree
+--------------
+
+The clock tree is built by the project's own script from the placed layout,
+and the tree builder adds only the buffers below the taps. ``clk`` enters at the north
+gap between columns 1 and 2 (x = 1808 to 1888 um). Its root buffer
+(clkbuf_16) stands at the north edge of the street under the gap, and a
+centre buffer at the middle of the street drives a trunk that runs east and
+west along the street's centre line. Three trunk buffers (west, middle and
+east) feed one tap for each branch, and each tap is placed at the centroid
+of its branch. The branches are listed below, with the sink counts that a
+query of the placed layout gives. The x range is that of the sinks.
+
+===============  =====  ===========  ==========  =========  ============
+Branch           Gates  Gated flops  Free flops  SRAM pins  x range, um
+===============  =====  ===========  ==========  =========  ============
+Lane 0           26     1,105        29          4          286 to 1710
+Lane 1           26     1,105        29          4          1056 to 1716
+Lane 2           26     1,105        29          4          1726 to 2553
+Lane 3           26     1,105        29          4          2029 to 3218
+Track window     34     4,417        188                    1075 to 2354
+Input registers  5      384                                 262 to 2798
+Output stage     6      512          11                     1475 to 3580
+Counters         6      960          15                     1712 to 2109
+Ring node        1      20           97                     1826 to 2175
+===============  =====  ===========  ==========  =========  ============
+
+A lane branch holds the lane's stage gates, its store gates and its 16
+bucket flop gates. The input registers are the point and candidate input
+stages, and the output stage holds the point and candidate output registers
+and the window's exit register. The ring node's free flops are its 27 flops
+on ``clk`` (synchronizers and handshake) and its 70 on ``ring_clk``, and the
+two flops of the core reset synchronizer join the counters' branch. On the
+placed layout the input registers of lanes 1 to 3 lie along their lanes and
+not at the west end, and the point output registers lie beside their lanes,
+so these two branches take their gates wherever placement put their flops.
+
+Each clock gate is placed beside the flops that it drives, at their
+centroid. The free flops of a branch (valid flags, drop marks, handshake and
+reset flops) are grouped by region under clkbuf_8 drivers that stand at the
+same level as the gates, so every register is the same number of stages
+from the pin. The tree builder then adds the buffers below each gate and
+driver, and the buffers between each tap and its gates, where it also pads
+the earlier gates and drivers against the later ones. The trunk above the
+taps is not rebuilt.
+
+The levels are the root (1), the centre buffer (2), the trunk buffers (3),
+the taps (4), the clock gates and free-flop drivers (5), and one or two leaf
+buffers (6 and 7), so a register is 7 or 8 stages from the pin. The stock
+tree builder gave 11 to 13 stages, 1,915 clock buffers and an insertion
+delay of 3.7 to 4.0 ns at ss on this outline. The targets at ss are listed
+below, as the mean of early and late arrival on estimated wires.
+
+=====================================  =======================
+Item                                   Target
+=====================================  =======================
+Registers of every branch              3.0 ns, +/- 0.15 ns
+Skew between any two registers         0.30 ns at most
+Port registers                         0.20 ns from the mean
+SRAM clock pins (clk0, clk1)           0 to 0.20 ns before
+                                       their lane's flops
+Ring node in mode shift                0.30 ns from the mean
+Clock-pin slew at ss                   0.15 ns at most
+Clock buffers                          under 1,000
+=====================================  =======================
+
+Sign-off allows the port registers 0.40 ns from the mean arrival (3% of the
+period, with macros), so the target keeps half of that in hand. Each SRAM
+has two clock pins. ``clk1`` (read port) lies on the street edge at the
+column's east end, and ``clk0`` (write port) lies in the outer channel at the
+column's west end, 375 um from the street through the gap. Both are driven
+from the lane's branch by their own buffers at the gap mouth, so that the
+wire through the gap is driven alone. An SRAM pin a little ahead of its
+flops gives the read data more of its half cycle and adds hold margin at the
+SRAM inputs, which carry the most hold repair.
+
+``ring_clk`` (50 ns) enters at the north gap beside ``clk`` and reaches only
+the ring node, through the clock mux ``u_ring_clock_mux``. The mux is placed
+beside the ring node's registers. Its ``clk`` input is fed from the counters'
+tap, at the level of a clock gate, and its ``ring_clk`` input from the pin.
+Behind the mux the tree builder builds the ring node's own tree, including
+the staging bank gate, and pads it as for a branch. In mode func the
+``clk`` input of the mux is disabled, so the ring node is its own domain and
+only its internal skew counts. In mode shift the ring node's registers are
+on ``clk``, one mux delay later than a gate's flops, and the target keeps
+them within 0.30 ns of the mean so that shift hold repair stays small.
 
 6 Budgets
 =========
