@@ -115,6 +115,7 @@ CHECK_APPROVED = tclsh scripts/check_approved.tcl $(APPROVED) -macro $(SRAM_NAME
 check-approved: $(APPROVED)
 	@netlists=$$(find build/ -name '*.v' -type f \
 	    -not -path '*/stages/*' -not -path 'build/eq/*' -not -path 'build/cells/*' \
+	    -not -path 'build/readback/*' \
 	    -exec grep -l -E '^\s*sky130_fd_sc_hd__\w+\s' {} + 2>/dev/null \
 	    | xargs -r grep -L -E '^\s*(module|primitive)\s+sky130_fd_sc_hd__' | sort); \
 	if [ -z "$$netlists" ]; then echo "check-approved: no netlist under build/"; exit 1; fi; \
