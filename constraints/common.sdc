@@ -28,9 +28,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cell
 # Transition limit
 # ------------------------------------------------------------------------------
 
-# The SRAM view limits address and mask slew to 0.04 ns, which no cell meets,
-# and the flow reads a copy without that limit. Those pins are held to 0.5 ns
-# instead, the default that the view already sets for its data and select
-# pins. Its setup and hold tables are flat in slew, so its figures stand. The
-# timer takes a slew limit only for the whole design, so every net gets it.
-set_max_transition 0.5 [current_design]
+# The cells' own limit at ss. The SRAM view limits address and mask slew to
+# 0.04 ns, which no cell meets, and the flow reads a copy in which every SRAM
+# input is held to 0.5 ns instead, the default that the view sets for its
+# data and select pins. The timer takes a slew limit in the SDC only for the
+# whole design, and 0.5 ns there had repair buffer 7,000 nets for nothing but
+# that limit, so the SRAM inputs keep theirs in the view alone.
+set_max_transition 1.5 [current_design]

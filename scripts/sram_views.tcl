@@ -36,20 +36,27 @@ file mkdir $out_dir
 # Liberty
 # ------------------------------------------------------------------------------
 
-# The pin transition limits of 0.04 ns go, since no cell meets them; the SDC
-# holds those pins to a limit of its own
+# The pin transition limits of 0.04 ns go, since no cell meets them, and
+# every input is held to 0.5 ns, the view's default for its data and select
+# pins. The timer applies a library default to outputs only.
 
 set liberty [file join $kit_dir lib ${macro}_TT_1p8V_25C.lib]
 set kept {}
 set dropped {}
+set limited 0
 foreach line [split [read_text $liberty] "\n"] {
     if {[regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)} $line -> value]} {
         lappend dropped $value
         continue
     }
     lappend kept $line
+    if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+        lappend kept "${indent}max_transition : 0.5 ;"
+        incr limited
+    }
 }
 if {[llength $dropped] == 0} { fail "no pin transition limit found in $liberty" }
+if {$limited == 0} { fail "no input pin found in $liberty" }
 write_text [file join $out_dir [file tail $liberty]] [join $kept "\n"]
 
 # ------------------------------------------------------------------------------
@@ -73,4 +80,4 @@ foreach line [split [read_text $lef] "\n"] {
 if {$inputs == 0} { fail "no input pin found in $lef" }
 write_text [file join $out_dir $macro.lef] [join $lines "\n"]
 
-puts "sram_views: [llength $dropped] pin transition limits ([lsort -unique $dropped] ns) dropped, $inputs input pins given a gate area of $gate_area um2"
+puts "sram_views: [llength $dropped] pin transition limits ([lsort -unique $dropped] ns) dropped, $limited input groups held to 0.5 ns, $inputs input pins given a gate area of $gate_area um2"

@@ -41,7 +41,7 @@ lef  = "build/cells/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name   = ["g_lane*.u_lane.u_store.u_way*.u_macro/addr0*",
           "g_lane*.u_lane.u_store.u_way*.u_macro/addr1*",
           "g_lane*.u_lane.u_store.u_way*.u_macro/wmask0*"]
-reason = "the view limits these pins to 0.04 ns, which no cell meets; the SDC holds them to 0.5 ns, the view's default for its other inputs"
+reason = "the view limits these pins to 0.04 ns, which no cell meets; sign-off holds them to the SDC's design-wide 1.5 ns, the flow buffers every SRAM input off the street edge at its channel's mouth, and the own check sram-slew holds every SRAM input to 0.5 ns, the view's default for its other inputs, on extracted wires at ss"
 
 # ------------------------------------------------------------------------------
 # Resets
