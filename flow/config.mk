@@ -91,8 +91,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export SCAN_CHAINS           = 8
 export SCAN_COLUMN_WIDTH     = 40
 
-# conb_1 beside some cells breaks npc.2 in the kit's rules.
-export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/padding.tcl
+# Before legalisation, the tie cells get their padding and each SRAM input on
+# the core edge a buffer of its own at the mouth of its channel.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/detail_place.tcl
+export SRAM_CHANNEL_BUFFER  = sky130_fd_sc_hd__buf_16
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -107,18 +109,63 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The tree is built from the approved clock cells alone. The options that only
-# the router takes come from the tools' include as CTS_TOOL_ARGS.
+# The tree builder buffers only the ring clock (CLOCK_TREE_OTHER_NETS) and
+# takes the approved clock cells alone. The options that only the router
+# takes come from the tools' include as CTS_TOOL_ARGS.
 export CTS_ARGS = -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
                              sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 \
                              sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
                   -root_buf sky130_fd_sc_hd__clkbuf_16 $(CTS_TOOL_ARGS)
 
 # Port delays follow the tree, so repair waits for the SDC to be read again
-# behind it, in the hook.
+# behind it, in the hook. The tree itself is built by the pre-hook.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT)/flow/stage_setup.tcl
+export PRE_CTS_TCL            = $(PROJECT)/flow/clock_tree.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/cts.tcl
+
+# Own tree from the placed layout. Free registers get a driver for each
+# 400 um square of their unit. Below each gate: a gate buffer for each group
+# of up to 3 middle inverters within 700 um, a middle inverter for up to 3
+# leaves within 400 um, and a leaf inverter for up to 32 registers within
+# 250 um (clkinv_8 up to 8 registers). Middle clkinv_16 took 7% more clock
+# power for no less delay, and clkinv_4 leaves gave 0.32 ns of slew at ss.
+# The trunk gathers the gate-level cells in groups of (size, span) level by
+# level. Inverters above every gate and below it come in even numbers.
+export CLOCK_TREE_PORT              = clk
+export CLOCK_TREE_OTHER_NETS        = ring_clk
+export CLOCK_TREE_FREE_SQUARE       = 400
+export CLOCK_TREE_FREE_CELL         = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_TREE_GATE_CELL         = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TREE_GATE_SIZE         = 3
+export CLOCK_TREE_GATE_SPAN         = 700
+export CLOCK_TREE_MIDDLE_CELL       = sky130_fd_sc_hd__clkinv_8
+export CLOCK_TREE_MIDDLE_SIZE       = 3
+export CLOCK_TREE_MIDDLE_SPAN       = 400
+export CLOCK_TREE_CLUSTER_SIZE      = 32
+export CLOCK_TREE_CLUSTER_SMALL     = 8
+export CLOCK_TREE_CLUSTER_SPAN      = 250
+export CLOCK_TREE_LEAF_CELLS        = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+export CLOCK_TREE_NESTED_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TREE_TRUNK_CELL        = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TREE_TRUNK_LEVELS      = 6 450 4 1000 4 2400 4 8000
+export CLOCK_TREE_ROOT_CELL         = sky130_fd_sc_hd__clkbuf_16
+
+# Each SRAM clock pin has a chain of three cells, the last a clkbuf_16 for
+# the 375 um of wire through the gap to a write clock pin. The pins are
+# balanced ahead of the registers, by 0.1 ns at ss and 0.04 ns at ff.
+export CLOCK_TREE_MACRO_CELLS       = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8 \
+                                      sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TREE_MACRO_LEAD        = 0.1 0.04
+
+# Balance by pad buffers of about 0.2 ns at ss and 0.08 ns at ff, in up to 16
+# rounds, wherever a whole part of the tree is early by 0.75 pad delays or
+# more. Balanced at ss, the tree spread 0.2 ns at ff and took four times the
+# hold buffers, so it is balanced at ff, where hold is checked.
+export CLOCK_TREE_PAD_CELL          = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_TREE_PAD_DELAY         = 0.2 0.08
+export CLOCK_TREE_PAD_MARGIN        = 0.75
+export CLOCK_TREE_BALANCE_ROUNDS    = 16
+export CLOCK_TREE_BALANCE_CORNERS   = fast
 
 # The hooks time both modes. SDC_FILE is gone by then, so the files go under
 # names of their own.
@@ -154,6 +201,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export ANTENNA_DIODE                = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN         = 30
 
+# Slew and capacitance margins, in percent, of the repair that follows the
+# antenna repair. Estimated routes read lower than the extraction at ss, and
+# the worst pins of the first routed layouts were 6% over the slew limit.
+export FINAL_SLEW_MARGIN = 20
+export FINAL_CAP_MARGIN  = 20
+
 # Detailed routing starts only if setup slack in every scene is above this.
 export ROUTE_SLACK_FLOOR = -0.2
 
@@ -174,11 +227,9 @@ export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 
 # ------------------------------------------------------------------------------
-# Parasitics
+# ECO
 # ------------------------------------------------------------------------------
 
-# The kit's rules from its calibre data, maximum RC at the slow corner and
-# minimum at the fast one
-RC_RULES_DIR      = $(PDK_ROOT)/sky130A/libs.tech/openlane
-export RC_RULES_SLOW = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
-export RC_RULES_FAST = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+# A listed pin's driver takes the strongest drive of its family, and a load
+# behind a port or a driver at its strongest gets this buffer.
+export ECO_BUFFER = sky130_fd_sc_hd__buf_16

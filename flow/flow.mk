@@ -64,7 +64,8 @@ $(LAYOUT_DIR)/floorplan.def: $(NETLIST) $(SDC) $(LAYOUT_CELL_FILES) $(LAYOUT_CON
 
 place: $(LAYOUT_DIR)/placed.def
 
-$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/padding.tcl
+$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/padding.tcl \
+                            flow/detail_place.tcl flow/sram_drivers.tcl
 	rm -f $(LAYOUT_RESULTS)/[3-6]_*
 	$(LAYOUT_FLOW) do-place
 	$(call write_stage_defs,3_3_place_gp 3_4_place_resized 3_place)
@@ -140,16 +141,16 @@ HANDOFF_DIR    ?= build/handoff
 HANDOFF_NAME    = senna_spm
 LAYOUT_REPORTS  = $(LAYOUT_DIR)/reports
 
-.PHONY: cts route finish views route-picture FORCE
+.PHONY: cts route finish route-picture FORCE
 FORCE:
 
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # stamp holds their checksums and the flow's settings of the stage, and is
 # rewritten only when these differ. $(1) is the stamp, $(2) the files and $(3)
-# the settings.
+# the settings, and $(4) any settings of this file.
 define stage_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) && $(LAYOUT_FLOW) $(addprefix print-,$(3)); } > $(1).new
+	@{ sha256sum $(2) && $(LAYOUT_FLOW) $(addprefix print-,$(3)) && echo '$(4)'; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; \
 	 else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
@@ -178,8 +179,16 @@ STAGE_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTIN
 # Clock tree
 # ------------------------------------------------------------------------------
 
-CTS_FILES    = $(LAYOUT_DIR)/placed.def flow/cts.tcl $(STAGE_FILES)
-CTS_SETTINGS = $(STAGE_SETTINGS) CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL
+CTS_FILES    = $(LAYOUT_DIR)/placed.def flow/clock_tree.tcl flow/cts.tcl $(STAGE_FILES)
+CTS_SETTINGS = $(STAGE_SETTINGS) CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
+               CLOCK_TREE_PORT CLOCK_TREE_OTHER_NETS CLOCK_TREE_FREE_SQUARE CLOCK_TREE_FREE_CELL \
+               CLOCK_TREE_GATE_CELL CLOCK_TREE_GATE_SIZE CLOCK_TREE_GATE_SPAN CLOCK_TREE_MIDDLE_CELL \
+               CLOCK_TREE_MIDDLE_SIZE CLOCK_TREE_MIDDLE_SPAN CLOCK_TREE_CLUSTER_SIZE \
+               CLOCK_TREE_CLUSTER_SMALL CLOCK_TREE_CLUSTER_SPAN CLOCK_TREE_LEAF_CELLS \
+               CLOCK_TREE_NESTED_LEAF_CELLS CLOCK_TREE_TRUNK_CELL CLOCK_TREE_TRUNK_LEVELS \
+               CLOCK_TREE_ROOT_CELL CLOCK_TREE_MACRO_CELLS \
+               CLOCK_TREE_MACRO_LEAD CLOCK_TREE_PAD_CELL CLOCK_TREE_PAD_DELAY CLOCK_TREE_PAD_MARGIN \
+               CLOCK_TREE_BALANCE_ROUNDS CLOCK_TREE_BALANCE_CORNERS
 
 cts: $(LAYOUT_DIR)/cts.def
 
@@ -200,9 +209,11 @@ $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.stamp
 # Routing
 # ------------------------------------------------------------------------------
 
-ROUTE_FILES    = $(LAYOUT_DIR)/cts.def flow/global_route.tcl flow/antennas.tcl $(STAGE_FILES)
+ROUTE_FILES    = $(LAYOUT_DIR)/cts.def flow/global_route.tcl flow/port_nets.tcl flow/antennas.tcl \
+                 $(STAGE_FILES)
 ROUTE_SETTINGS = $(STAGE_SETTINGS) PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL ROUTING_ADJUSTMENTS \
                  GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
+                 FINAL_SLEW_MARGIN FINAL_CAP_MARGIN \
                  ROUTE_SLACK_FLOOR PRE_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS \
                  MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
 
@@ -230,12 +241,87 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/routed.def scripts/layout_picture.tcl
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
 # ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The kit's rules from its calibre data, with maximum RC at the slow corner and
+# minimum at the fast one. The router's own extraction read a third less
+# capacitance on long nets than these rules give in OpenROAD, so parasitics
+# come from OpenROAD. The cuts take the kit's resistances, in ohms.
+PDK_ROOT        ?= /opt/pdk
+RC_RULES_DIR     = $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_SLOW    = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_FAST    = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+VIA_RESISTANCES  = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+EXTRACT_THREADS ?= 8
+
+# $(1) is the DEF, $(2) the stem of the two SPEF files
+define extract_corners
+	$(foreach corner,slow fast,EXTRACT_DEF=$(1) EXTRACT_LEFS="$(LAYOUT_LEFS)" \
+	  EXTRACT_RULES=$(RC_RULES_$(call upper,$(corner))) EXTRACT_SPEF=$(2)_$(corner).spef \
+	  VIA_RESISTANCES="$(VIA_RESISTANCES)" \
+	  openroad -no_splash -threads $(EXTRACT_THREADS) -exit flow/extract.tcl > $(2)_$(corner).log 2>&1 && \
+	  test -s $(2)_$(corner).spef &&) true
+endef
+upper = $(if $(filter slow,$(1)),SLOW,FAST)
+
+# ------------------------------------------------------------------------------
+# ECO on the routed layout
+# ------------------------------------------------------------------------------
+
+# Each round extracts the layout, lists the pins that miss a slew,
+# capacitance or fanout limit at ss, and repairs them and any timing miss,
+# with only the touched nets routed again. A layout without misses passes a
+# round unchanged.
+ECO_FILES    = $(LAYOUT_DIR)/routed.def flow/eco.tcl flow/eco_misses.tcl flow/extract.tcl \
+               flow/global_route.tcl flow/port_nets.tcl $(STAGE_FILES)
+ECO_SETTINGS = $(STAGE_SETTINGS) ECO_BUFFER FILL_CELLS ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
+               ROUTING_ADJUSTMENTS OR_SEED
+ECO_DIR      = $(LAYOUT_DIR)/eco
+MISSES_LIBS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+               $(CELLS_DIR)/$(LAYOUT_SRAM)_TT_1p8V_25C.lib
+
+# $(1) is the round, $(2) the DEF that it starts from
+define eco_round
+	$(call extract_corners,$(2),$(ECO_DIR)/round$(1))
+	MISSES_DEF=$(2) MISSES_LEFS="$(LAYOUT_LEFS)" MISSES_LIBS="$(MISSES_LIBS)" MISSES_SDC=$(SDC) \
+	MISSES_SPEF=$(ECO_DIR)/round$(1)_slow.spef MISSES_FILE=$(ECO_DIR)/round$(1)_misses.txt \
+	  openroad -no_splash -threads $(EXTRACT_THREADS) -exit flow/eco_misses.tcl \
+	  > $(ECO_DIR)/round$(1)_misses.log 2>&1 || { tail -20 $(ECO_DIR)/round$(1)_misses.log; exit 1; }
+	test -f $(ECO_DIR)/round$(1)_misses.txt
+	$(call stage_from_def,$(2),5_route,1)
+	ECO_SPEF_SLOW=$(abspath $(ECO_DIR))/round$(1)_slow.spef ECO_SPEF_FAST=$(abspath $(ECO_DIR))/round$(1)_fast.spef \
+	ECO_MISSES=$(abspath $(ECO_DIR))/round$(1)_misses.txt \
+	ECO_REPORT=$(abspath $(ECO_DIR))/round$(1).rpt ECO_DRC_REPORT=$(abspath $(ECO_DIR))/round$(1)_drc.rpt \
+	ECO_ANTENNA_REPORT=$(abspath $(ECO_DIR))/round$(1)_antennas.rpt \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_round$(1)
+	test -f $(LAYOUT_RESULTS)/5_eco.odb
+	$(call write_stage_defs,5_eco)
+	mv $(LAYOUT_DIR)/5_eco.def $(ECO_DIR)/round$(1).def
+	rm -f $(LAYOUT_RESULTS)/5_eco.odb
+endef
+
+.PHONY: eco
+eco: $(LAYOUT_DIR)/eco.def
+
+$(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/routed.def FORCE
+	$(call stage_stamp,$@,$(ECO_FILES),$(ECO_SETTINGS),$(RC_RULES_SLOW) $(RC_RULES_FAST) $(VIA_RESISTANCES))
+
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.stamp
+	rm -rf $(ECO_DIR) $(LAYOUT_RESULTS)/5_eco* $(LAYOUT_RESULTS)/6_* $(LAYOUT_REPORTS)/6_* \
+	  $(LAYOUT_REPORTS)/final_*
+	mkdir -p $(ECO_DIR)
+	$(call eco_round,1,$(LAYOUT_DIR)/routed.def)
+	$(call eco_round,2,$(ECO_DIR)/round1.def)
+	cp $(ECO_DIR)/round2.def $@
+
+# ------------------------------------------------------------------------------
 # Fill, GDS, netlist and parasitics
 # ------------------------------------------------------------------------------
 
-FINISH_FILES    = $(LAYOUT_DIR)/routed.def flow/parasitics.tcl scripts/gds_pins.py $(STAGE_FILES)
-FINISH_SETTINGS = $(STAGE_SETTINGS) USE_FILL FILL_CONFIG RC_RULES_SLOW RC_RULES_FAST GDS_FILES \
-                  KLAYOUT_TECH_FILE
+FINISH_FILES    = $(LAYOUT_DIR)/eco.def flow/parasitics.tcl flow/extract.tcl scripts/gds_pins.py \
+                  $(STAGE_FILES)
+FINISH_SETTINGS = $(STAGE_SETTINGS) USE_FILL FILL_CONFIG GDS_FILES KLAYOUT_TECH_FILE
 FINISH_OUTPUTS  = $(addprefix $(LAYOUT_DIR)/final,.def .gds .v _slow.spef _fast.spef)
 
 # The platform's technology file streams metal fill to layers that no deck
@@ -247,12 +333,12 @@ LAYOUT_LYT  = $(LAYOUT_DIR)/objects/fill_layers.lyt
 
 finish: $(FINISH_OUTPUTS)
 
-$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/routed.def FORCE
-	$(call stage_stamp,$@,$(FINISH_FILES),$(FINISH_SETTINGS))
+$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/eco.def FORCE
+	$(call stage_stamp,$@,$(FINISH_FILES),$(FINISH_SETTINGS),$(RC_RULES_SLOW) $(RC_RULES_FAST) $(VIA_RESISTANCES))
 
 $(FINISH_OUTPUTS) &: $(LAYOUT_DIR)/finish.stamp
 	rm -f $(LAYOUT_RESULTS)/6_* $(LAYOUT_REPORTS)/6_* $(LAYOUT_REPORTS)/final_*
-	$(call stage_from_def,$(LAYOUT_DIR)/routed.def,5_route,1)
+	$(call stage_from_def,$(LAYOUT_DIR)/eco.def,5_route,1)
 	$(LAYOUT_FLOW) do-finish
 	mkdir -p $(dir $(LAYOUT_LYT))
 	sed "s|layer_map('areaid.analog|layer_map($(FILL_LAYERS)'areaid.analog|" \
@@ -262,7 +348,25 @@ $(FINISH_OUTPUTS) &: $(LAYOUT_DIR)/finish.stamp
 	  -rd top=$(HANDOFF_NAME) -r scripts/gds_pins.py
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	$(call extract_corners,$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/final)
 	SPEF_SLOW=$(abspath $(LAYOUT_DIR))/final_slow.spef \
 	SPEF_FAST=$(abspath $(LAYOUT_DIR))/final_fast.spef \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/parasitics.tcl) RUN_LOG_NAME_STEM=6_parasitics
 	test -s $(LAYOUT_DIR)/final_slow.spef && test -s $(LAYOUT_DIR)/final_fast.spef
+
+# ------------------------------------------------------------------------------
+# Cell growth
+# ------------------------------------------------------------------------------
+
+# Added and resized cells by kind and stage, from the synthesized netlist to
+# the final layout
+.PHONY: cell-breakdown
+cell-breakdown: $(LAYOUT_DIR)/final.def
+	mkdir -p $(LAYOUT_REPORTS)
+	python3 scripts/cell_breakdown.py --netlist $(NETLIST) --layout $(LAYOUT_DIR) \
+	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(CELLS_DIR)/$(LAYOUT_SRAM).lef \
+	  --static-ports scan_mode $(if $(RUN_NAME),--run $(RUN_NAME)) \
+	  > $(LAYOUT_REPORTS)/cell_breakdown.rst.part
+	mv $(LAYOUT_REPORTS)/cell_breakdown.rst.part $(LAYOUT_REPORTS)/cell_breakdown.rst
+	cat $(LAYOUT_REPORTS)/cell_breakdown.rst
+

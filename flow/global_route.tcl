@@ -12,3 +12,5 @@ read_modes
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+source [file join [file dirname [info script]] port_nets.tcl]

@@ -32,3 +32,10 @@ proc scene_slacks {} {
   }
   return $lines
 }
+
+# Parasitics of both corners, each read into the scenes of its corner
+proc read_scenes {slow_spef fast_spef} {
+  foreach {scene spef} [list slow $slow_spef shift_slow $slow_spef fast $fast_spef shift_fast $fast_spef] {
+    read_spef -corner $scene $spef
+  }
+}

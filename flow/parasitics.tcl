@@ -1,5 +1,5 @@
 # ==============================================================================
-# parasitics.tcl    Extraction at both corners and the final timing
+# parasitics.tcl    Final timing on the extracted layout
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,19 +8,7 @@ source [file join [file dirname [info script]] modes.tcl]
 load_design 6_final.odb 6_final.sdc
 read_modes
 
-# ------------------------------------------------------------------------------
-# Extraction
-# ------------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
-write_spef $::env(SPEF_SLOW)
-extract_parasitics -ext_model_file $::env(RC_RULES_FAST)
-write_spef $::env(SPEF_FAST)
-
-foreach {scene spef} [list slow $::env(SPEF_SLOW) shift_slow $::env(SPEF_SLOW) \
-                           fast $::env(SPEF_FAST) shift_fast $::env(SPEF_FAST)] {
-  read_spef -corner $scene $spef
-}
+read_scenes $::env(SPEF_SLOW) $::env(SPEF_FAST)
 
 # ------------------------------------------------------------------------------
 # Report

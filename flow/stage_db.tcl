@@ -34,6 +34,17 @@ foreach net [$block getNets] {
 }
 utl::info FLW 942 "$held synchronizer nets kept from repair"
 
+# The clock tree that flow/clock_tree.tcl builds is kept as built, since
+# repair would resize and remove its inverter pairs.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 947 "$kept clock tree cells kept from repair"
+
 # A net and an instance of one name stop netlist readers, so such a net takes
 # a suffix.
 set renamed 0
