@@ -12,6 +12,7 @@ CHECKS_RUN       := $(CHECKS_DIR)/$(notdir $(basename $(FINAL_DEF)))
 CHECKS_CASES     := $(CHECKS_RUN)/cases
 
 HOLD_MAX_PCT     := 8
+SRAM_SLEW_LIMIT  := 0.5
 HOLD_PREFIX      := hold
 SCAN_CHAIN_COUNT := 8
 
@@ -30,13 +31,13 @@ OPENROAD_RUN     := openroad -no_splash -exit
 .PHONY: checks checks-selftest check-scan-shift check-scan-shift-selftest \
         check-reset-known check-reset-known-netlist check-reset-known-selftest \
         check-hold-area check-hold-area-selftest check-clock-gating check-clock-gating-selftest \
-        check-floorplan-final check-floorplan-final-selftest
+        check-floorplan-final check-floorplan-final-selftest check-sram-slew check-sram-slew-selftest
 
 checks: check-scan-shift check-reset-known check-reset-known-netlist check-hold-area \
-        check-clock-gating check-floorplan-final
+        check-clock-gating check-floorplan-final check-sram-slew
 
 checks-selftest: check-scan-shift-selftest check-reset-known-selftest check-hold-area-selftest \
-                 check-clock-gating-selftest check-floorplan-final-selftest
+                 check-clock-gating-selftest check-floorplan-final-selftest check-sram-slew-selftest
 
 # ------------------------------------------------------------------------------
 # Result lines
@@ -223,3 +224,28 @@ check-floorplan-final-selftest: $(FINAL_DEF) $(LAYOUT_DIR)/settings.txt
 	  grep -q "^FAIL $$(cat $$expect):" $$log || { echo "selftest: $$name failed without a FAIL $$(cat $$expect) line"; exit 1; }; \
 	  echo "selftest: floorplan fails $$name: $$(grep -m1 '^FAIL' $$log)"; \
 	done
+
+# ------------------------------------------------------------------------------
+# SRAM input slew
+# ------------------------------------------------------------------------------
+
+# The SRAM inputs keep the 0.5 ns limit of the specification on the extracted
+# wires at ss, which sign-off does not hold them to.
+FINAL_SPEF_SLOW ?= $(basename $(FINAL_DEF))_slow.spef
+SLEW_LIBS        = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                   $(CELLS_DIR)/$(LAYOUT_SRAM)_TT_1p8V_25C.lib
+CHECK_SRAM_SLEW  = SLEW_DEF=$(1) SLEW_LEFS="$(LAYOUT_LEFS)" SLEW_LIBS="$(SLEW_LIBS)" \
+                   SLEW_SPEF=$(FINAL_SPEF_SLOW) SLEW_SDC=constraints/func.sdc \
+                   SLEW_MASTER=$(LAYOUT_SRAM) SLEW_LIMIT=$(SRAM_SLEW_LIMIT) \
+                   $(OPENROAD_RUN) scripts/check_sram_slew.tcl
+
+check-sram-slew: $(FINAL_DEF)
+	@$(call run_check,sram-slew,$(CHECKS_RUN)/sram_slew.log,$(call CHECK_SRAM_SLEW,$(FINAL_DEF)))
+
+# An SRAM data input driven by buf_1, and no layout
+check-sram-slew-selftest: $(CHECKS_CASES)/cases.log
+	@$(call expect_failure,sram-slew,$(CHECKS_CASES)/sram_weak.log,\
+	  $(call CHECK_SRAM_SLEW,$(CHECKS_CASES)/sram_weak_driver.def),over $(SRAM_SLEW_LIMIT) ns)
+	@$(call expect_failure,sram-slew,$(CHECKS_CASES)/sram_missing.log,\
+	  $(call CHECK_SRAM_SLEW,$(CHECKS_CASES)/missing.def),missing)
+

@@ -82,6 +82,41 @@ odb::dbNet_destroy $and_net
 puts "clock_through_and: [$flop getName] clocked through an and2"
 
 # ------------------------------------------------------------------------------
+# Weak driver at an SRAM input
+# ------------------------------------------------------------------------------
+
+# The driver of the first SRAM data input takes the weakest buffer, on the
+# same wires, so the extracted parasitics still fit.
+set weak [$db findMaster sky130_fd_sc_hd__buf_1]
+set driver ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match din0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match *__buf_* [[[$other getInst] getMaster] getName]]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver ne ""} {
+      break
+    }
+  }
+  if {$driver ne ""} {
+    break
+  }
+}
+set strong [$driver getMaster]
+$driver swapMaster $weak
+write_case sram_weak_driver
+$driver swapMaster $strong
+puts "sram_weak_driver: [$driver getName] ([$strong getName]) driven by buf_1"
+
+# ------------------------------------------------------------------------------
 # Hold buffers over the limit
 # ------------------------------------------------------------------------------
 
