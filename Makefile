@@ -47,12 +47,16 @@ ci:
 signoff-layout: synth place cts route eco finish views $(LAYOUT_DIR)/final.v
 
 # The sign-off run first, then the project's own checks; any failure fails
+# SIGNOFF_ARGS passes options such as --record to the sign-off run.
+SIGNOFF_ARGS ?=
+
 signoff: signoff-layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -v > build/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -v $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -1 build/signoff.log; \
 	$(MAKE) --no-print-directory check-approved checks checks-selftest \
-	    check-approved-selftest check-floorplan-selftest || status=1; \
+	    check-approved-selftest check-floorplan-selftest views-readback \
+	    views-readback-selftest || status=1; \
 	exit $$status
 
 clean:
