@@ -79,6 +79,7 @@ proc next_links {net} {
 # ------------------------------------------------------------------------------
 
 set lines {}
+set order {}
 set problems {}
 for {set chain 0} {$chain < $::env(CHAINS_COUNT)} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -111,6 +112,7 @@ for {set chain 0} {$chain < $::env(CHAINS_COUNT)} {incr chain} {
     }
     dict set seen $object 1
     incr length
+    lappend order [list $chain $length $inverted [string map {\\ {}} [$object getName]]]
     set net [[$object findITerm Q] getNet]
     if {$net eq "NULL" && [$object findITerm Q_N] ne "NULL"} {
       set net [[$object findITerm Q_N] getNet]
@@ -131,6 +133,21 @@ if {[llength $problems] > 0} {
 set channel [open $::env(CHAINS_FILE) w]
 puts $channel [join $lines "\n"]
 close $channel
+
+# Flop order for the tester, from scan_in to scan_out. The inversion is that
+# of the scan data at the flop against scan_in.
+if {[info exists ::env(CHAINS_ORDER)] && $::env(CHAINS_ORDER) ne ""} {
+  set channel [open $::env(CHAINS_ORDER) w]
+  foreach line $lines {
+    lassign $line - chain length inverted
+    puts $channel "# chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\], output inverted $inverted"
+  }
+  puts $channel [format "# %-5s %-8s %-8s %s" chain position inverted instance]
+  foreach flop $order {
+    puts $channel [format "  %-5s %-8s %-8s %s" {*}$flop]
+  }
+  close $channel
+}
 puts "PASS scan-chains: [llength $lines] chains traced in [file tail $::env(CHAINS_DEF)]"
 foreach line $lines {
   puts "  $line"
