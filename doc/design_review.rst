@@ -116,3 +116,61 @@ T7     minor     A depth chosen from the cell count moves     Not adopted. The r
                                                               interface takes it from the package, and the
                                                               bench reads it there
 =====  ========  ===========================================  ==============================================  ==========================================
+
+4 Clock plan
+============
+
+The clock plan (Senna-SPM specification, section 5.4) was read against the
+requirements and the floorplan before the tree was built. Its findings are
+listed below, with the form in which the tree was then built. Runs C1 to C6
+are those of runs/clock_tree.rst.
+
+=====  ========  ===========================================  ==============================================  ==========================================
+ID     Severity  Finding                                      Resolution                                      Covered by
+=====  ========  ===========================================  ==============================================  ==========================================
+C1     serious   The tree builder does not balance gated      The whole ``clk`` tree is built by script with  Arrival per unit at ss and ff in run C6;
+                 branches under own taps, and gates and free  one leaf structure below every gate and free    sign-off clocks item
+                 drivers with 20 to 160 flops differ by up    driver, then balanced by pad buffers measured
+                 to 0.1 ns at ss                              at ff in up to 16 rounds
+C2     serious   The input and output branches are not        Built as placed, each gate at the centroid of   Sign-off clocks item (port skew); runs/
+                 short: their flops spread over 2.5 mm, and   its flops. The departure of the input           outline.rst, section 3
+                 the plan still put them at the street ends   registers from the west end is stated with its
+                                                              cause in the outline record
+C3     serious   Shift hold into the ring node, clocked       The ring node in shift is measured (0.25 ns     Sign-off hold in mode shift at ff; scan
+                 through the mux and its own tree, is         early in run C6), and the flow's repair times   shift simulation (``make checks``)
+                 checked only at sign-off                     both modes after the tree
+C4     moderate  The SRAM clock pins would arrive 0.35 to     Each SRAM clock pin has a chain of three cells  SRAM pin means per lane in run C6
+                 0.6 ns before their lane's flops             ending in clkbuf_16, kept out of the builder
+                                                              and balanced 0.04 ns ahead at ff
+C5     moderate  A 0.15 ns slew target at ss is stricter      The target is sign-off's 150 ps at typical,     Clock-pin slew at typical in run C6
+                 than sign-off's and reaches no tool          measured on the tree (0.133 and 0.138 ns)
+C6     moderate  One centre buffer cannot drive the whole     The trunk gathers the gate-level cells in four  Section 5.4 of the specification
+                 trunk within the 0.5 ns limit                levels of clkinv_16 by size and span, with
+                                                              their loads stated
+C7     moderate  Gates sample their enables early, which      Not changed. The gating checks pass in setup    Sign-off slack, gating items
+                 costs the enable paths                       at ss on the routed layout
+C8     moderate  The targets are given at ss only             Arrivals and spreads are measured at ss, ff     Run C6; the final sign-off run
+                                                              and typical
+C9     moderate  The integrator gets no insertion delay or    The integration notes give the built tree's     Senna-SPM integration notes, section 5
+                 skew per corner                              insertion delay and skew at each corner
+C10    moderate  The lane branches overlap their neighbours'  Built as placed. The lanes' placement is        runs/outline.rst, section 3
+                 columns                                      stated in the outline record
+C11    moderate  The stock tree already passed sign-off's     The own tree is kept: it needs 35% fewer hold   Run C6 against C1; the final sign-off run
+                 clocks item, and the plan had no rule for    buffers, keeps every clock pin under 150 ps,
+                 replacing it                                 and is the designed structure. Its wider
+                                                              spread (0.45 against 0.35 ns) and 0.33 ns less
+                                                              setup slack are stated in run C6
+C12    minor     The cost of on-chip variation on the         About 0.25 ns between branches, stated in       Section 5.4 of the specification
+                 non-common path is not given                 section 5.4
+C13    minor     The level counts and the stock figures       Corrected to the measured counts, with runs     Section 5.4 of the specification
+                 disagree
+C14    minor     The sink table does not add up to the        Reconciled (11,052 on ``clk`` and 90 on         Section 5.4 of the specification
+                 11,142 flops                                 ``ring_clk``)
+C15    minor     ``clk0`` lies in the gap, not in the outer   Corrected                                       Section 5.4 of the specification
+                 channel
+C16    minor     The north gap carries the clock and ring     ``ring_clk`` gets a buffer from the builder,    Sign-off electrical; runs/slew_eco.rst
+                 nets for 460 um with no rows                 and the north inputs are routed at double
+                                                              spacing
+C17    minor     No clock power figure is given               Clock power at ss with the timer's default      Run C6
+                                                              activity (16.2 mW against 15.2 mW)
+=====  ========  ===========================================  ==============================================  ==========================================

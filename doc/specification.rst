@@ -266,10 +266,16 @@ behind ``sync_2ff`` and ``reset_sync``. Read data leaves an SRAM 0.38 to
 0.53 ns after the falling edge in its typical-only model, so every SRAM figure
 here is an estimate. At 13.333 ns the data therefore has about 6.1 ns to reach
 its register, less uncertainty and derate. The SRAM Liberty limits the slew
-on address, mask, data and select inputs to 0.04 ns, which no cell meets. The
-flow uses a run-time copy of the view without that limit, the constraints set
-the transition limit on those pins, and the sign-off configuration lists them
-as macro pin exceptions. The SRAM abstract has no antenna figures, so the flow
+on its address and mask inputs to 0.04 ns, which no cell meets, and sets
+0.5 ns as its default. The flow uses a run-time copy of the view in which
+every SRAM input carries the 0.5 ns limit, drives every SRAM input off the
+street edge from a buffer of its own (section 5.2), and the sign-off
+configuration lists the address and mask pins as macro pin exceptions. The constraints set the cells'
+own limit of 1.5 ns for the whole design, because the timer takes no limit
+on a single pin from them, and 0.5 ns there made repair buffer some 7,000
+nets that only that limit bound. Sign-off therefore holds the SRAM inputs
+to 1.5 ns, and the own check ``sram-slew`` holds them to 0.5 ns on the
+extracted wires at ss. The SRAM abstract has no antenna figures, so the flow
 adds a gate area to each input pin in a run-time copy of the LEF.
 
 5 Floorplan
@@ -329,9 +335,12 @@ enter through the north gap between columns 1 and 2, beside the ring node.
 
 SRAM columns route cleanly with their top edges just above a 6.9 um global
 routing line, and their edges overflowed with the tops 2.5 um or more above
-one. Each SRAM input that faces the channel is reached from the street
-through a gap or an end, up to 760 um of wire, so it is driven by a buffer of
-its own (buf_8) placed at the mouth of the nearer one.
+one. Each SRAM input off the street edge (port-0 data, mask, address and
+selects, and the port-1 address pins on the sides and the outer edge) is
+reached from the street through a gap or an end, up to 760 um of wire, so
+it is driven by a buffer of its own (buf_16). The buffer stands under the
+SRAM's corner at the mouth of the gap on the pin's side, or in the end rows
+beside an end column, held there by a placement region.
 
 5.3 Routing and power
 ---------------------
@@ -345,89 +354,122 @@ power model.
 5.4 Clock tree
 --------------
 
-The clock tree is built by the project's own script from the placed layout,
-and the tree builder adds only the buffers below the taps. ``clk`` enters at the north
-gap between columns 1 and 2 (x = 1808 to 1888 um). Its root buffer
-(clkbuf_16) stands at the north edge of the street under the gap, and a
-centre buffer at the middle of the street drives a trunk that runs east and
-west along the street's centre line. Three trunk buffers (west, middle and
-east) feed one tap for each branch, and each tap is placed at the centroid
-of its branch. The branches are listed below, with the sink counts that a
-query of the placed layout gives. The x range is that of the sinks.
+The clock tree is built by the project's own script from the placed layout.
+Each clock gate is placed at the centroid of the registers that it drives,
+and the tree is then built from the registers upwards, so that every register
+is reached through the same kinds of stages. The tree builder of the flow
+buffers only ``ring_clk`` up to the clock mux. The units that the tree
+serves are listed below, as a query of the placed layout gives them. The
+registers on ``clk`` are 11,052 and those on ``ring_clk`` 90, which makes
+the 11,142 flops of the netlist.
 
-===============  =====  ===========  ==========  =========  ============
-Branch           Gates  Gated flops  Free flops  SRAM pins  x range, um
-===============  =====  ===========  ==========  =========  ============
-Lane 0           26     1,105        29          4          286 to 1710
-Lane 1           26     1,105        29          4          1056 to 1716
-Lane 2           26     1,105        29          4          1726 to 2553
-Lane 3           26     1,105        29          4          2029 to 3218
-Track window     34     4,417        188                    1075 to 2354
-Input registers  5      384                                 262 to 2798
-Output stage     6      512          11                     1475 to 3580
-Counters         6      960          15                     1712 to 2109
-Ring node        1      20           97                     1826 to 2175
-===============  =====  ===========  ==========  =========  ============
+================  =====  ===========  ==========  =========  ============
+Unit              Gates  Gated flops  Free flops  SRAM pins  x range, um
+================  =====  ===========  ==========  =========  ============
+Lane 0            27     1,169        29          4          262 to 1710
+Lane 1            27     1,169        29          4          770 to 1716
+Lane 2            27     1,169        29          4          1545 to 2553
+Lane 3            27     1,169        29          4          2029 to 3218
+Track window      36     4,673        188                    1035 to 3559
+Output stage      5      384          11                     1475 to 3580
+Counters          6      960          15                     1712 to 2109
+Ring node, clk                        27                     1711 to 2175
+Ring node,        1      20           70                     1712 to 1948
+``ring_clk``
+Core reset                            2                      1012 to 1021
+================  =====  ===========  ==========  =========  ============
 
-A lane branch holds the lane's stage gates, its store gates and its 16
-bucket flop gates. The input registers are the point and candidate input
-stages, and the output stage holds the point and candidate output registers
-and the window's exit register. The ring node's free flops are its 27 flops
-on ``clk`` (synchronizers and handshake) and its 70 on ``ring_clk``, and the
-two flops of the core reset synchronizer join the counters' branch. On the
-placed layout the input registers of lanes 1 to 3 lie along their lanes and
-not at the west end, and the point output registers lie beside their lanes,
-so these two branches take their gates wherever placement put their flops.
+The lane and window rows include their input register gates. The placed
+layout keeps the input registers of lanes 1 to 3 and the point output
+registers beside their lanes rather than at the ends of the street, and the
+lanes overlap in x. The tree takes every gate where its registers lie, so
+these positions cost no extra stages.
 
-Each clock gate is placed beside the flops that it drives, at their
-centroid. The free flops of a branch (valid flags, drop marks, handshake and
-reset flops) are grouped by region under clkbuf_8 drivers that stand at the
-same level as the gates, so every register is the same number of stages
-from the pin. The tree builder then adds the buffers below each gate and
-driver, and the buffers between each tap and its gates, where it also pads
-the earlier gates and drivers against the later ones. The trunk above the
-taps is not rebuilt.
+The stages from the pin to a register are listed below. Every register has
+the same stages, apart from the pad buffers that balance it. The cells are
+all from the approved clock cells, and the inverters come in even numbers
+above and below every gate, so each gate and register sees the clock
+upright.
 
-The levels are the root (1), the centre buffer (2), the trunk buffers (3),
-the taps (4), the clock gates and free-flop drivers (5), and one or two leaf
-buffers (6 and 7), so a register is 7 or 8 stages from the pin. The stock
-tree builder gave 11 to 13 stages, 1,915 clock buffers and an insertion
-delay of 3.7 to 4.0 ns at ss on this outline. The targets at ss are listed
-below, as the mean of early and late arrival on estimated wires.
+=======================  ====================  ================================
+Stage                    Cell                  Placement and load
+=======================  ====================  ================================
+Root                     clkbuf_16             north edge of the street, below
+                                               the pin
+Trunk, 4 levels          clkinv_16             centroid of up to 6, 4, 4 and 4
+                                               loads within 450, 1000, 2400
+                                               and 8000 um
+Gate or free driver      sdlclkp_4, clkbuf_8   centroid of its registers
+Gate buffer              clkbuf_16             beside the gate, up to 3
+                                               middle inverters within 700 um
+Middle                   clkinv_8              up to 3 leaves within 400 um
+Leaf                     clkinv_8, clkinv_16   up to 32 registers within
+                                               250 um
+=======================  ====================  ================================
 
-=====================================  =======================
-Item                                   Target
-=====================================  =======================
-Registers of every branch              3.0 ns, +/- 0.15 ns
-Skew between any two registers         0.30 ns at most
-Port registers                         0.20 ns from the mean
-SRAM clock pins (clk0, clk1)           0 to 0.20 ns before
-                                       their lane's flops
-Ring node in mode shift                0.30 ns from the mean
-Clock-pin slew at ss                   0.15 ns at most
-Clock buffers                          under 1,000
-=====================================  =======================
+A gate with a single middle inverter drives it without a gate buffer. The
+free flops (valid flags, drop marks, handshake and reset flops) are grouped
+by unit in 400 um squares, each under a clkbuf_8 that stands in for a gate.
+Each SRAM clock pin is driven by a chain of clkinv_8, clkinv_8 and clkbuf_16
+at the street edge straight in from the pin. ``clk1`` (read port) lies on
+the street edge at the column's east end. ``clk0`` (write port) lies on the
+column's west side, 375 um into the gap, and the clkbuf_16 drives that wire
+alone. Column 0's ``clk0`` faces the west end rows instead of a gap.
 
-Sign-off allows the port registers 0.40 ns from the mean arrival (3% of the
-period, with macros), so the target keeps half of that in hand. Each SRAM
-has two clock pins. ``clk1`` (read port) lies on the street edge at the
-column's east end, and ``clk0`` (write port) lies in the outer channel at the
-column's west end, 375 um from the street through the gap. Both are driven
-from the lane's branch by their own buffers at the gap mouth, so that the
-wire through the gap is driven alone. An SRAM pin a little ahead of its
-flops gives the read data more of its half cycle and adds hold margin at the
-SRAM inputs, which carry the most hold repair.
+The tree is balanced after it is built. Every cell that drives registers or
+an SRAM pin is measured by the mean arrival of its loads, and a pad buffer
+(clkbuf_8, about 0.08 ns at ff) goes in front of the highest cell below which
+every load is early, round by round. The balance is made at the fast corner,
+where hold is checked, with the SRAM pins held 0.04 ns ahead of the
+registers. Balanced at the slow corner instead, the tree spread 0.2 ns at ff
+and needed more than four times the hold buffers. Timing repair would resize
+and remove cells that a script placed, so they are marked dont-touch.
+
+The figures of the tree on the frozen outline are listed below, against the
+stock tree builder on the same placed layout, after the timing repair that
+follows the tree (runs C1 and C6 of the run record of the own clock tree).
+Arrivals are the mean of early and late arrival, and the spread is that of
+all registers.
+The figures rest on estimated wires, the typical-only SRAM model and the
+timer's default switching activity for power.
+
+===================================  ==============  ==============
+Item                                 Stock tree      Own tree
+===================================  ==============  ==============
+Cells from pin to register           11 to 13        10 to 15
+Mean arrival, ss / ff, ns            3.99 / 1.59     3.94 / 1.56
+Spread of registers, ss / ff, ns     0.19 / 0.10     0.30 / 0.10
+Clock buffers and inverters          1,916           1,902
+Clock power at ss, mW                14.6            15.7
+Port registers from the mean, ns     0.10            0.15
+Clock-pin slew at typical, ns        0.128           0.133
+===================================  ==============  ==============
+
+The aim of about 8 levels and 3 ns was not reached. At ss each stage costs
+0.3 to 0.5 ns, the pin reaches the root through 460 um of gap wire (0.38
+ns), and the registers of one window slot spread over 900 um, so a register
+lies 8 or 9 stages and about 3.6 ns from the pin before balancing. The
+pads then bring the earliest branches up to the latest. The common part of
+two branches ends at the first trunk inverter, about 1.4 ns from the pin at
+ss, so the 5% derates cost about 0.25 ns of setup on paths between branches.
+
+The own tree is the block's tree. On the same placed layout as the stock
+builder's it needs 35% fewer hold buffers and keeps every clock pin under
+150 ps at typical, but it spreads wider (0.45 against 0.35 ns at ss after
+global routing), leaves 0.33 ns less setup slack and takes 7% more clock
+power (run record of the own clock tree, runs C1 and C6). The stock builder
+stays the fallback, with the flow's PRE_CTS_TCL set back to the stage
+setup.
 
 ``ring_clk`` (50 ns) enters at the north gap beside ``clk`` and reaches only
 the ring node, through the clock mux ``u_ring_clock_mux``. The mux is placed
-beside the ring node's registers. Its ``clk`` input is fed from the counters'
-tap, at the level of a clock gate, and its ``ring_clk`` input from the pin.
-Behind the mux the tree builder builds the ring node's own tree, including
-the staging bank gate, and pads it as for a branch. In mode func the
-``clk`` input of the mux is disabled, so the ring node is its own domain and
-only its internal skew counts. In mode shift the ring node's registers are
-on ``clk``, one mux delay later than a gate's flops, and the target keeps
-them within 0.30 ns of the mean so that shift hold repair stays small.
+beside the ring node's registers and is fed from the trunk like a gate.
+Below it the ring node has a gate buffer, middle inverters and leaves like a
+gate, and the staging bank gate stands at the level of a middle inverter
+with leaf buffers below it. In mode func the ``clk`` input of the mux is
+disabled, so the ring node is its own domain and is left out of the balance.
+In mode shift its registers lie 0.25 ns ahead of the mean of ``clk`` at ss,
+and the flow's hold repair covers mode shift.
 
 6 Budgets
 =========
@@ -452,7 +494,9 @@ all                        shift  0 to 20          0 to 20
 =========================  =====  ===============  ================
 
 A point input has 13.333 - 5.3 - 0.4 = 7.6 ns to reach its input register, and
-a candidate 6.2 ns, so both input registers sit at the west edge. An output
+a candidate 6.2 ns, so both input registers could sit at the west edge. The placement puts
+them beside their lanes and the window instead, and the long input nets fit
+the budget (run F1). An output
 has 13.333 - 6.0 - 0.4 = 6.9 ns from its register, so the output registers sit
 at the east edge.
 
