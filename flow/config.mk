@@ -96,6 +96,11 @@ export SCAN_COLUMN_WIDTH     = 40
 export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/detail_place.tcl
 export SRAM_CHANNEL_BUFFER  = sky130_fd_sc_hd__buf_16
 
+# Extra length, in um, that a channel net counts for the gap that the north
+# ports come down, so that pins up to that much nearer to it leave by the
+# other side
+export SRAM_PORT_GAP_PENALTY = 250
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

@@ -56,6 +56,21 @@ foreach lib_pin [get_lib_pins -of_objects [get_lib_cells */$::env(SRAM_MASTER)] 
   }
 }
 
+# The ports of the north edge come down one gap, whose channel nets then
+# detour round them: in run F6 the five SRAM pins that missed their slew
+# limit all left through it. A channel net takes that gap only where the
+# other side is longer by more than the penalty.
+set port_x0 {}
+set port_x1 {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box yMin] >= [$core yMax]} {
+    set port_x0 [expr {$port_x0 eq "" ? [$box xMin] : min($port_x0, [$box xMin])}]
+    set port_x1 [expr {$port_x1 eq "" ? [$box xMax] : max($port_x1, [$box xMax])}]
+  }
+}
+set port_penalty [expr {round($::env(SRAM_PORT_GAP_PENALTY) * $dbu)}]
+
 # ------------------------------------------------------------------------------
 # Pins off the street edge
 # ------------------------------------------------------------------------------
@@ -88,10 +103,14 @@ foreach inst $srams {
     set end [expr {$side eq "west" ? $edge == $first_x0 : $edge == $last_x1}]
     if {$end} {
       set x0 [expr {$side eq "west" ? $x - $region_w : $x}]
-      lappend mouths [list end $x 0 $x0 [$box yMin] [expr {$x0 + $region_w}] [$box yMax]]
+      lappend mouths [list end $x 0 $x0 [$box yMin] [expr {$x0 + $region_w}] [$box yMax] 0]
     } else {
       set x0 [expr {$side eq "west" ? $edge : $edge - $region_w}]
-      lappend mouths [list gap $x $street_y $x0 $gap_y0 [expr {$x0 + $region_w}] $gap_y1]
+      set penalty 0
+      if {$north && $port_x0 ne "" && $port_x0 < $x + $halo_x && $port_x1 > $x - $halo_x} {
+        set penalty $port_penalty
+      }
+      lappend mouths [list gap $x $street_y $x0 $gap_y0 [expr {$x0 + $region_w}] $gap_y1 $penalty]
     }
   }
 
@@ -112,11 +131,11 @@ foreach inst $srams {
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set best {}
     foreach mouth $mouths {
-      lassign $mouth kind x y x0 y0 x1 y1
+      lassign $mouth kind x y x0 y0 x1 y1 penalty
       if {$kind eq "end"} {
         set y [expr {min(max($pin_y, $y0 + $inset), $y1 - $inset)}]
       }
-      set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      set length [expr {abs($pin_x - $x) + abs($pin_y - $y) + $penalty}]
       if {$best eq "" || $length < [lindex $best 0]} {
         set best [list $length $x $y $x0 $y0 $x1 $y1]
       }
