@@ -132,7 +132,7 @@ export POST_CTS_TCL           = $(PROJECT)/flow/cts.tcl
 # 400 um square of their unit. Below each gate: a gate buffer for each group
 # of up to 3 middle inverters within 700 um, a middle inverter for up to 3
 # leaves within 400 um, and a leaf inverter for up to 32 registers within
-# 250 um (clkinv_8 up to 8 registers). Middle clkinv_16 took 7% more clock
+# 250 um (clkinv_8 up to 4 registers). Middle clkinv_16 took 7% more clock
 # power for no less delay, and clkinv_4 leaves gave 0.32 ns of slew at ss.
 # The trunk gathers the gate-level cells in groups of (size, span) level by
 # level. Inverters above every gate and below it come in even numbers.
@@ -147,7 +147,7 @@ export CLOCK_TREE_MIDDLE_CELL       = sky130_fd_sc_hd__clkinv_8
 export CLOCK_TREE_MIDDLE_SIZE       = 3
 export CLOCK_TREE_MIDDLE_SPAN       = 400
 export CLOCK_TREE_CLUSTER_SIZE      = 32
-export CLOCK_TREE_CLUSTER_SMALL     = 8
+export CLOCK_TREE_CLUSTER_SMALL     = 4
 export CLOCK_TREE_CLUSTER_SPAN      = 250
 export CLOCK_TREE_LEAF_CELLS        = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export CLOCK_TREE_NESTED_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
