@@ -57,7 +57,7 @@ export DIE_AREA  = 0 0 3700 1893.12
 export CORE_AREA = 40.02 46.24 3656.08 1849.6
 
 export FOOTPRINT_TCL      = $(PROJECT)/flow/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_insert.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/post_floorplan.tcl
 
 # SRAM columns 80 um apart for the side pins of both ports. The halo is 40 um
 # beside the SRAMs, which empties the gaps and leaves the same channel at the
@@ -91,9 +91,11 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export SCAN_CHAINS           = 8
 export SCAN_COLUMN_WIDTH     = 40
 
-# Before legalisation, the tie cells get their padding and each SRAM input on
-# the core edge a buffer of its own at the mouth of its channel.
-export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/detail_place.tcl
+# conb_1 beside some cells breaks npc.2 in the kit's rules.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/padding.tcl
+
+# Each SRAM input off the street edge gets a buffer of its own at the mouth
+# of its channel, after the floorplan.
 export SRAM_CHANNEL_BUFFER  = sky130_fd_sc_hd__buf_16
 
 # Extra length, in um, that a channel net counts for the gap that the north

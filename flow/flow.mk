@@ -49,7 +49,8 @@ endef
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
 $(LAYOUT_DIR)/floorplan.def: $(NETLIST) $(SDC) $(LAYOUT_CELL_FILES) $(LAYOUT_CONFIG) \
-                             flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl
+                             flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl \
+                             flow/post_floorplan.tcl flow/sram_drivers.tcl
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/[1-6]_*
 	cp $(NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -64,8 +65,7 @@ $(LAYOUT_DIR)/floorplan.def: $(NETLIST) $(SDC) $(LAYOUT_CELL_FILES) $(LAYOUT_CON
 
 place: $(LAYOUT_DIR)/placed.def
 
-$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/padding.tcl \
-                            flow/detail_place.tcl flow/sram_drivers.tcl
+$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/padding.tcl
 	rm -f $(LAYOUT_RESULTS)/[3-6]_*
 	$(LAYOUT_FLOW) do-place
 	$(call write_stage_defs,3_3_place_gp 3_4_place_resized 3_place)

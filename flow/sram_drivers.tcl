@@ -10,7 +10,10 @@
 # mouth of the gap on the pin's side, or in the end rows beside an end
 # column. Legalisation moves a buffer that drives a block pin to the pin's
 # own x, which doubles the wire here, so the buffers of each mouth are held
-# in a region of their own.
+# in a region of their own. The placement stage removes buffers that it did
+# not insert, so these are kept from it. Later stages read them from DEF
+# without that mark, and timing repair may take out those that their nets
+# do not need.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -152,6 +155,7 @@ foreach inst $srams {
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
         [mouth_group $block $x0 $y0 $x1 $y1] addInst [$other getInst]
+        [$other getInst] setDoNotTouch 1
       }
     }
     incr added
