@@ -262,7 +262,9 @@ foreach order $orders {
 # ------------------------------------------------------------------------------
 
 # Leaves of 24 enables in chain order, branches of 12 leaves, and one root
-# buffer for each chain, fed behind the scan_en port's own buffer.
+# buffer for each chain, fed behind the scan_en port's own buffer. Timing
+# repair in placement may put an inverter there instead, whose output is
+# the inverse of the enable, so the tree then hangs on the port's net.
 set scan_en [$block findBTerm scan_en]
 if {$scan_en eq "NULL" || [$scan_en getNet] eq "NULL"} {
   utl::error FLW 937 "port scan_en is missing or drives nothing"
@@ -270,8 +272,11 @@ if {$scan_en eq "NULL" || [$scan_en getNet] eq "NULL"} {
 set root_net [$scan_en getNet]
 set loads [$root_net getITerms]
 if {[llength $loads] == 1} {
-  set outputs [signal_pins [[lindex $loads 0] getInst] OUTPUT]
-  if {[llength [signal_pins [[lindex $loads 0] getInst] INPUT]] == 1 && [llength $outputs] == 1} {
+  set port_buffer [[lindex $loads 0] getInst]
+  set outputs [signal_pins $port_buffer OUTPUT]
+  set cell [lindex [get_lib_cells -quiet */[[$port_buffer getMaster] getName]] 0]
+  if {$cell ne "" && [get_property $cell is_buffer]
+      && [llength [signal_pins $port_buffer INPUT]] == 1 && [llength $outputs] == 1} {
     set root_net [[lindex $outputs 0] getNet]
   }
 }
