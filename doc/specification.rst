@@ -338,9 +338,13 @@ routing line, and their edges overflowed with the tops 2.5 um or more above
 one. Each SRAM input off the street edge (port-0 data, mask, address and
 selects, and the port-1 address pins on the sides and the outer edge) is
 reached from the street through a gap or an end, up to 760 um of wire, so
-it is driven by a buffer of its own (buf_16). The buffer stands under the
-SRAM's corner at the mouth of the gap on the pin's side, or in the end rows
-beside an end column, held there by a placement region.
+it is driven by a buffer of its own (buf_16), inserted after the
+floorplan. The buffer stands under the SRAM's corner at the mouth of the gap
+on the pin's side, or in the end rows beside an end column, held there by a
+placement region. The gap that the north ports come down counts 250 um
+longer, so a channel net leaves by it only when it is that much nearer.
+Timing repair after the clock tree may remove a buffer whose net meets its
+limits without it.
 
 5.3 Routing and power
 ---------------------

@@ -120,3 +120,15 @@ tree; the clocks item of sign-off (port skew at every corner), which these
 estimates only approach; power from the sustained-workload activity; the
 ring node in mode shift on a routed layout; a tree balanced against the
 data paths.
+
+Routed, run F7 (commit 2f3f335) passed the sign-off groups slack and
+electrical with the own tree, and failed the clocks group by one leaf::
+
+    fail slew/func/tt_025C_1v80: 154.81 ps (at most 150), u_window.g_slot[31].stored_data[41]$_DFF_P_/CLK; 8 of 11142 pins over
+
+That leaf drove eight registers of window slot 31, spread over 250 um, from
+a clkinv_8, and the next worst leaf was at 130 ps. A clkinv_8 now takes
+clusters of up to four registers only (``CLOCK_TREE_CLUSTER_SMALL``). The
+routed figures of run F7 at sign-off were a clock latency of 4.03 ns at ss,
+a skew of 0.58 ns and a port skew of 0.34 ns (at most 0.40 ns).
+
