@@ -144,7 +144,10 @@ Routed cell area                                    612,270             532,125
 Growth over synthesis                               64%                 46%
 =============================  ===================  ==================  ==================
 
-The scan swap is now the largest share (42% of the growth), and it is the
+The whole sign-off run S1 (commit 2241d2f), with the channel buffers
+inserted after the floorplan, came to 38,891 cells of 537,687 um2 (47%
+growth), of which all 440 channel buffers remained (runs/signoff_s1.rst).
+In run F7, the scan swap is now the largest share (42% of the growth), and it is the
 price of full scan. The clock tree follows (23%), then the repair in global
 placement (21%). Of the 440 SRAM channel buffers, timing repair after the
 tree removed 169 whose nets met their limits without them. The own check

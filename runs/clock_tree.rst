@@ -132,3 +132,12 @@ clusters of up to four registers only (``CLOCK_TREE_CLUSTER_SMALL``). The
 routed figures of run F7 at sign-off were a clock latency of 4.03 ns at ss,
 a skew of 0.58 ns and a port skew of 0.34 ns (at most 0.40 ns).
 
+On the routed layout of the whole sign-off run S1 (commit 2241d2f), with the
+leaves so changed, the clocks group passed 13 of 13 items. The mean clock
+arrival was 4.02 ns at ss, 2.23 ns at typical and 1.50 ns at ff, the skew
+0.76 ns, the port skew 0.49 ns (within 0.5 ns), the worst clock-pin slew at
+typical 139.6 ps and the clock power 16.6 mW. The tree held 2,149 cells of
+43,599 um2. The timing models of that run give the tree's insertion delay
+from a sharp edge at the pin as 3.11 to 3.77 ns at ss and 1.20 to 1.41 ns at
+ff.
+

@@ -34,6 +34,8 @@ F5     a10948d+  finished             +1.54     0      +0.056    0           cle
 F6     a10948d+  finished, ECO        +1.31     0      +0.083    0           clean  532,240      runs/slew_eco.rst
 F7     2f3f335   finished, sign-off   +1.67     0      +0.083    0           clean  532,125      runs/slew_eco.rst
                  groups
+S1     2241d2f   routed, sign-off     +1.20     0      +0.078    0           clean  537,687      runs/signoff_s1.rst
+                 SIGNOFF PASS
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of

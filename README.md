@@ -11,42 +11,47 @@ counters. The block is one flat level, `senna_spm`, built in sky130
 
 ![Routed layout](runs/routed.png)
 
-The block is **not signed off**. The whole sign-off run on the routed layout
-(run R2, commit 663891d) passed every check but one: four pins at the slow
-corner exceed the 0.5 ns slew limit by up to 30 ps. That item stands in
-`signoff/pending`, and an ECO stage on the routed database is the next step.
-The RTL is frozen at commit b0771a7: from there on an RTL change needs a
-reason from a report, a review or a failing test.
+The block is **signed off**: the whole sign-off run S1 (`make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 2241d2f) ended in
+`SIGNOFF PASS`, and every own check of `make signoff` passed on the same
+layout. The RTL is frozen at commit b0771a7: from there on an RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Each figure names the run record or report that gave it; runs are listed in
-`runs/runs.rst`.
+Each figure comes from run S1 (commit 2241d2f) unless its source says
+otherwise; runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds
+the recorded figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +2.02 ns (func), +5.35 ns (shift) | R2 sign-off |
-| Hold, every corner and mode | met | +0.10 ns at ff, func and shift | R2 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | 4 pins over 0.5 ns by up to 30 ps | R2, runs/slew_margin.rst |
-| Cells | about 34,000 | 29,148 synthesized at depth 32 | runs/window_depth.rst |
+| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +1.20 ns (func), +5.34 ns (shift) | S1 sign-off |
+| Hold, every corner and mode | met | +0.078 ns at ff, func and shift | S1 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S1 sign-off |
+| SRAM input slew | at most 0.5 ns at ss | 0.422 ns worst | make checks (sram-slew), S1 |
+| Cells | about 34,000 | 28,119 synthesized, 38,891 placed | S1 sign-off |
+| Cell area | | 537,687 um2 (364,978 um2 synthesized) | S1 sign-off, runs/cell_breakdown.rst |
 | Window depth | 16 to 32, nearest 34,000 cells | 32 (tower rate 2.34 MHz) | runs/window_depth.rst |
-| Point throughput | 300 M points/s | 300.0 M/s | bench test=workload, R2 |
-| Candidate throughput | 75 M candidates/s | 75.0 M/s | bench test=workload, R2 |
-| Point latency | at most 7 cycles | 7 | bench test=workload, R2 |
-| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, R2 |
-| Outline | about 2:1 at 45% start | 4020 x 1700 um die, 46.4% | R2 sign-off |
-| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, R2 layout |
-| Scan | 8 chains within 10% | 8 x 1392-1393 flops, shift simulation clean | make checks, R2 layout |
-| Clock gating | every stage, slot and counter bank | 96.2% of flops gated | make checks, R2 layout |
-| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, R2 |
-| Static IR drop | under 3% per rail | 0.06% VDD, 0.04% VSS (SRAMs at 8 mW, estimate) | R2 sign-off |
-| Hold buffers | under 8% of cell area | 1.64% | make checks, R2 layout |
-| Power | | 151 mW on the workload, typical corner (estimate) | R2 sign-off |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30/30 and 20/20 | R2 sign-off |
-| DRC, LVS, antennas | clean | clean | R2 sign-off |
+| Point throughput | 300 M points/s | 300.0 M/s | bench test=workload, S1 |
+| Candidate throughput | 75 M candidates/s | 75.0 M/s | bench test=workload, S1 |
+| Point latency | at most 7 cycles | 7 | bench test=workload, S1 |
+| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S1 |
+| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.2% | S1 sign-off, make checks |
+| Clock tree | about 8 levels, 3 ns at ss | 10 to 15 cells, 4.02 ns mean at ss, skew 0.76 ns, port skew 0.49 ns | S1 sign-off, runs/clock_tree.rst |
+| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S1 |
+| Scan | 8 chains within 10% | 8 x 1392-1393 flops, shift simulation clean | make checks, S1 |
+| Clock gating | every stage, slot and counter bank | 96.15% of flops gated | make checks, S1 |
+| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S1 |
+| Static IR drop | under 3% per rail | 0.059% (1.06 mV, SRAMs at 8 mW, estimate) | S1 sign-off |
+| Hold buffers | under 8% of cell area | 2.02% | make checks, S1 |
+| Power | | 148 mW on the workload, typical corner, 16.6 mW of it clock (estimate) | S1 sign-off |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; all mutants killed | S1 sign-off |
+| DRC, LVS, antennas | clean | clean | S1 sign-off |
 
 The SRAM macros have a typical-only timing model and no power model, so every
-SRAM timing, power and IR figure is an estimate.
+SRAM timing, power and IR figure is an estimate. Open items and the known
+weaknesses are listed in the integration notes (`doc/integration.rst`,
+section 12).
 
 ## Use
 
@@ -61,9 +66,12 @@ which also says which tool runs each step.
 | `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants, synthesis, layout through placement, the approved-cell, floorplan and equivalence checks and the early sign-off run |
 | `make synth` | Synthesis on the approved cells (`WINDOW_DEPTH=N` to try another depth) |
 | `make place` | Floorplan, scan insertion, placement and stitching |
-| `make cts route finish views` | Clock tree, routing, fill, GDS, parasitics and hand-off views in `build/handoff` |
-| `make checks` | The project's own checks on the final layout: scan shift, known outputs after reset, hold-buffer area, clock gating, floorplan |
-| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off run and the project's own checks |
+| `make cts route eco finish` | Clock tree, routing, the ECO stage on the routed layout, fill, GDS and parasitics |
+| `make views` | Hand-off views in `build/handoff` (GDS, LEF, Liberty at ss and ff, netlists, SPEF, SDC, scan chain order) |
+| `make views-readback` | Reads the views back with the chip's tools and compares the models' port timing with the block's (`views-readback-selftest` shows it failing on broken views) |
+| `make checks` | The project's own checks on the final layout: scan shift, known outputs after reset, hold-buffer area, clock gating, floorplan, SRAM input slew |
+| `make cell-breakdown` | Added and resized cells by kind and stage, from synthesis to the final layout |
+| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off run (`SIGNOFF_ARGS=--record` records it) and the project's own checks |
 
 `build/` should be a link to a folder outside the checkout.
 
@@ -76,8 +84,8 @@ which also says which tool runs each step.
 | `tests/cases/` | Test inputs written for this project |
 | `constraints/` | SDC of modes func and shift |
 | `flow/` | Floorplan, pins, power grid, scan, placement and later stages |
-| `scripts/` | Approved-cell list and the project's own checks |
+| `scripts/` | Approved-cell list and its check (deliverables for the chip team), the project's own checks, the views' read-back |
 | `tools/` | Everything that names a particular tool |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run records, pictures and report excerpts |
