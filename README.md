@@ -75,6 +75,15 @@ which also says which tool runs each step.
 
 `build/` should be a link to a folder outside the checkout.
 
+The approved-cell list and its check are deliverables for the chip team.
+`make cells` writes the list into `build/cells/approved.txt` with
+`scripts/approved_cells.tcl`, and `make check-approved` checks every netlist
+under `build/` against it. A netlist that the chip team writes is checked with
+`tclsh scripts/check_approved.tcl build/cells/approved.txt -macro
+sky130_sram_2kbyte_1rw1r_32x512_8 -macro senna_spm chip.v` (exit 0 when every
+instance is on the list). The integration notes (`doc/integration.rst`,
+section 11) give the details.
+
 ## Layout of the repository
 
 | Folder | Contents |
