@@ -329,20 +329,20 @@ outputs the earliest and latest arrival after that edge, with 20 fF of load.
 =====================  =================  =================  ==================  ==================
 Ports                  Setup ss, ns       Hold ss, ns        Setup ff, ns        Hold ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_in_*``           -2.13 to 0.15      1.73 to 2.82       -0.82 to -0.03      0.67 to 1.06
-``cand_in_*``          -2.29 to -0.14     1.36 to 2.97       -0.88 to -0.12      0.56 to 1.11
-``scan_in``            -1.57 to -0.33     1.19 to 2.44       -0.65 to -0.24      0.51 to 0.94
-``scan_en``            1.25               2.04               0.45                0.75
-``ring_in_data``       1.92 to 8.27       -0.06 to 0.55      0.47 to 2.33        0.08 to 0.25
+``ptK_in_*``           -2.37 to 0.50      1.44 to 2.97       -0.94 to 0.03       0.67 to 1.15
+``cand_in_*``          -2.26 to -0.11     1.84 to 2.89       -0.91 to -0.18      0.77 to 1.12
+``scan_in``            -1.78 to -0.74     1.57 to 2.45       -0.73 to -0.41      0.67 to 0.97
+``scan_en``            1.53               1.92               0.48                0.70
+``ring_in_data``       1.73 to 6.97       -0.15 to 0.70      0.47 to 1.83        0.05 to 0.31
 =====================  =================  =================  ==================  ==================
 
 =====================  =================  =================  ==================  ==================
 Ports                  Earliest ss, ns    Latest ss, ns      Earliest ff, ns     Latest ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_out_*``          4.34               7.61               1.54                2.62
-``cand_out_*``         4.14               6.28               1.49                2.21
-``scan_out``           4.40               6.70               1.58                2.37
-``ring_out_data``      2.29               3.24               0.79                1.11
+``ptK_out_*``          4.15               7.63               1.52                2.72
+``cand_out_*``         4.04               6.58               1.50                2.33
+``scan_out``           4.12               6.05               1.53                2.20
+``ring_out_data``      2.51               3.24               0.88                1.17
 =====================  =================  =================  ==================  ==================
 
 6.3 Read-back
@@ -360,18 +360,26 @@ against the LEF, and that no obstruction covers a pin. The resets are left
 out of the timing comparison, since the block bounds them by a maximum delay
 that a Liberty arc cannot hold.
 
-The largest differences are listed below.
+The largest differences of run S1 are listed below.
 
 ======  ==========  ==========  ==========  ==========
 Corner  Setup, ps   Hold, ps    Late, ps    Early, ps
 ======  ==========  ==========  ==========  ==========
-ss      -4.1        +3.3        +9.3        -5.4
-ff      -0.5        +1.6        +1.5        -3.6
+ss      -13.5       +12.3       +10.1       -21.4
+ff      +4.8        +4.1        -7.1        -8.3
 ======  ==========  ==========  ==========  ==========
 
-The differences come from the models' tables. Their load axis starts above
-the 20 fF of the budgets and their slew axis steps coarsely, so the chip's
-times are extrapolated or interpolated.
+At ss one port time lies beyond the 20 ps tolerance, so the read-back fails
+there: the earliest arrival of ``pt0_out_data[29]`` is 6.193 ns in the model
+and 6.214 ns in the block. The output registers stand in the middle of the
+street, so this output carries 88 fF of its own wire, and the model's table
+has three load points from there, between which the chip's 20 fF is
+interpolated. The model puts that output 21 ps earlier than the block does,
+which is on the safe side for the chip's hold check there. The
+fast corner and the GDS read-back pass, and the self-test fails on every
+broken view. The differences come from the models' tables. Their load axis
+starts above the 20 fF of the budgets and their slew axis steps coarsely,
+so the chip's times are extrapolated or interpolated.
 
 7 Resets
 ========
@@ -527,6 +535,9 @@ Reset arcs of the timing model                          not equivalent to the bl
 LVS of the powered netlist against the GDS              not run on its own; sign-off's LVS passed on the
                                                         final netlist
 Antenna figures of the LEF                              taken from the router's abstract, not read back
+Timing model read-back at ss                            one output (``pt0_out_data[29]``, earliest arrival)
+                                                        21.4 ps off the block, beyond the 20 ps tolerance
+                                                        (section 6.3)
 SRAM input slew                                         sign-off holds the SRAM inputs to the design-wide
                                                         1.5 ns; the own check ``sram-slew`` holds them to
                                                         0.5 ns (0.422 ns worst in run S1)

@@ -87,6 +87,18 @@ with its self-test. Their result lines read::
     PASS sram-slew: 472 SRAM input pins, worst 0.422 ns at g_lane[1].u_lane.u_store.u_way0.u_macro/din0[26], limit 0.5 ns
     check_approved: PASS build/layout/final.v (38666 instances)
 
+The read-back of the hand-off views (``make views-readback``) passed at ff
+and on the GDS, and failed at ss on one port time, so ``make signoff``
+exited non-zero after the sign-off run::
+
+    FAIL views-readback: slow corner, 1 port times beyond 20 ps or unmatched, first: pt0_out_data[29] early differs by -21.4 ps (model 6.1927, block 6.2141 ns)
+    PASS views-readback: fast corner, 1732 port times within 20 ps of the block's
+    PASS views-readback: GDS outline 3700 x 1893.12 um and 873 pins (1003 shapes, supplies VDD VSS) match the LEF
+
+The output's 88 fF of own wire puts the 20 fF of the budgets between the
+coarse load points of the model's table. The miss stays listed in the
+integration notes (section 12), and the tolerance was left as it was.
+
 4 Cells
 =======
 

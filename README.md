@@ -13,8 +13,12 @@ counters. The block is one flat level, `senna_spm`, built in sky130
 
 The block is **signed off**: the whole sign-off run S1 (`make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 2241d2f) ended in
-`SIGNOFF PASS`, and every own check of `make signoff` passed on the same
-layout. The RTL is frozen at commit b0771a7: from there on an RTL change needs
+`SIGNOFF PASS`, and the project's own checks (`make checks`, the
+approved-cell check and their self-tests) passed on the same layout. The
+read-back of the hand-off views failed at ss on one output, whose model
+time lies 21.4 ps from the block's against a tolerance of 20 ps
+(`doc/integration.rst`, section 6.3), so `make signoff` exits non-zero; the
+fast corner and the GDS read-back pass. The RTL is frozen at commit b0771a7: from there on an RTL change needs
 a reason from a report, a review or a failing test.
 
 ## Targets and results
