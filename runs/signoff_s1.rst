@@ -98,6 +98,13 @@ exited non-zero after the sign-off run::
 The output's 88 fF of own wire puts the 20 fF of the budgets between the
 coarse load points of the model's table. The miss stays listed in the
 integration notes (section 12), and the tolerance was left as it was.
+The read-back's self-test, which ``make signoff`` did not reach after that
+failure, was run on the same views: its planted late setup arc was then
+reported behind this miss, so the comparison now names the largest
+difference first, and the self-test passed with every broken view failing::
+
+    selftest: views-readback fails: FAIL views-readback: slow corner, 2 port times beyond 20 ps or unmatched, largest: pt1_in_data[7] setup differs by +94.1 ps (model -2.0067, block -2.1008 ns)
+    views-readback-selftest: PASS
 
 4 Cells
 =======

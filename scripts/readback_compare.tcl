@@ -70,7 +70,7 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $model] [dict k
   }
   if {$model_value eq "none" || $block_value eq "none"} {
     if {$model_value ne $block_value} {
-      lappend problems "$pin $kind is $model_value in the model and $block_value in the block"
+      lappend problems [list Inf "$pin $kind is $model_value in the model and $block_value in the block"]
     }
     continue
   }
@@ -80,8 +80,8 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $model] [dict k
     dict set worst $kind [list $difference $pin]
   }
   if {abs($difference) > $tolerance} {
-    lappend problems [format "%s %s differs by %+.1f ps (model %.4f, block %.4f ns)" \
-                        $pin $kind $difference $model_value $block_value]
+    lappend problems [list [expr {abs($difference)}] [format "%s %s differs by %+.1f ps (model %.4f, block %.4f ns)" \
+                        $pin $kind $difference $model_value $block_value]]
   }
 }
 
@@ -99,11 +99,13 @@ foreach kind {setup hold late early} {
 if {[llength $skipped] > 0} {
   puts "not compared: $skipped"
 }
+# Unmatched ports first, then the largest difference
 if {[llength $problems] > 0} {
+  set problems [lmap problem [lsort -real -decreasing -index 0 $problems] {lindex $problem 1}]
   foreach problem [lrange $problems 0 9] {
     puts "  $problem"
   }
-  fail "$corner corner, [llength $problems] port times beyond $tolerance ps or unmatched, first: [lindex $problems 0]"
+  fail "$corner corner, [llength $problems] port times beyond $tolerance ps or unmatched, largest: [lindex $problems 0]"
 }
 if {$compared == 0} {
   fail "$corner corner, no port time compared"
