@@ -21,6 +21,27 @@ time lies 21.4 ps from the block's against a tolerance of 20 ps
 fast corner and the GDS read-back pass. The RTL is frozen at commit b0771a7: from there on an RTL change needs
 a reason from a report, a review or a failing test.
 
+## Release 1.0
+
+Release 1.0 is the database that run S1 built from a clean checkout of
+commit 2241d2f. `signoff run signoff/senna_spm.toml --release` on that
+database ended in `SIGNOFF PASS senna_spm: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, faults` (the lock group compares against the locked
+limits, which the build clone did not hold; `signoff lock` in this checkout
+passes). The figures below come from that commit.
+
+Closed: the frozen outline, the block's own clock tree, the slew misses (at
+their cause and by the ECO stage), the cell growth, and the hand-off views
+with their read-back and the integration notes. Open, and listed in the
+integration notes (section 12): the clock tree's aim of about 8 levels and
+3 ns (10 to 15 cells, 4.02 ns at ss), one output of the ss timing model
+21.4 ps off the block against the read-back's 20 ps, and the estimates that
+rest on the SRAMs' typical-only model.
+
+To rebuild the views, run `make signoff` on a clean checkout of the release
+commit (or `make views` after `make signoff-layout`); they appear in
+`build/handoff`, and `make views-readback` reads them back.
+
 ## Targets and results
 
 Each figure comes from run S1 (commit 2241d2f) unless its source says
