@@ -106,6 +106,13 @@ difference first, and the self-test passed with every broken view failing::
     selftest: views-readback fails: FAIL views-readback: slow corner, 2 port times beyond 20 ps or unmatched, largest: pt1_in_data[7] setup differs by +94.1 ps (model -2.0067, block -2.1008 ns)
     views-readback-selftest: PASS
 
+The release run, ``signoff run signoff/senna_spm.toml --release`` on the
+same database, ended::
+
+    PASS  drc          3 of 3 items passed, 4121 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS senna_spm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 4 Cells
 =======
 
