@@ -77,6 +77,17 @@ export PIN_LAYER_NORTH = met2
 
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 
+# The registers of the stream outputs stand in band regions along the east
+# edge, each band beside the pins of PORT_REGISTER_BAND neighbouring ports and
+# PORT_REGISTER_DEPTH um deep from the core edge. The input registers stay
+# with their lanes: held at the west edge (run P-B), lane 3's registers lay
+# 2.8 mm from its bucket flag read, which then missed setup at placement by
+# 0.32 ns. PORT_REGISTER_INPUTS would name the input ports to hold.
+export PORT_REGISTER_INPUTS  =
+export PORT_REGISTER_OUTPUTS = pt*_out_* cand_out_*
+export PORT_REGISTER_BAND    = 16
+export PORT_REGISTER_DEPTH   = 40
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

@@ -50,7 +50,7 @@ floorplan: $(LAYOUT_DIR)/floorplan.def
 
 $(LAYOUT_DIR)/floorplan.def: $(NETLIST) $(SDC) $(LAYOUT_CELL_FILES) $(LAYOUT_CONFIG) \
                              flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl \
-                             flow/post_floorplan.tcl flow/sram_drivers.tcl
+                             flow/post_floorplan.tcl flow/sram_drivers.tcl flow/port_registers.tcl
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/[1-6]_*
 	cp $(NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v

@@ -1,5 +1,5 @@
 # ==============================================================================
-# post_floorplan.tcl    Scan flops and SRAM channel buffers
+# post_floorplan.tcl    Scan flops, SRAM channel buffers and port register bands
 # ==============================================================================
 
 source [file join [file dirname [info script]] scan_insert.tcl]
@@ -8,3 +8,7 @@ source [file join [file dirname [info script]] scan_insert.tcl]
 # registers round their regions. Added at legalisation, they pushed some 50
 # registers out of the way, far enough to break the chains' order.
 source [file join [file dirname [info script]] sram_drivers.tcl]
+
+# The registers of the stream ports are held beside their pins, also before
+# global placement.
+source [file join [file dirname [info script]] port_registers.tcl]
