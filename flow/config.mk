@@ -145,8 +145,10 @@ export POST_CTS_TCL           = $(PROJECT)/flow/cts.tcl
 # 400 um square of their unit. Below each gate: a gate buffer for each group
 # of up to 3 middle inverters within 700 um, a middle inverter for up to 3
 # leaves within 400 um, and a leaf inverter for up to 32 registers within
-# 250 um (clkinv_8 up to 4 registers). Middle clkinv_16 took 7% more clock
+# 200 um (clkinv_8 up to 4 registers). Middle clkinv_16 took 7% more clock
 # power for no less delay, and clkinv_4 leaves gave 0.32 ns of slew at ss.
+# Leaves of 250 um (to run P-A) let a clkinv_16 drive 32 window registers
+# spread over 255 x 236 um, 152.5 ps at the clock pins at tt against 150.
 # The trunk gathers the gate-level cells in groups of (size, span) level by
 # level. Inverters above every gate and below it come in even numbers.
 export CLOCK_TREE_PORT              = clk
@@ -161,7 +163,7 @@ export CLOCK_TREE_MIDDLE_SIZE       = 3
 export CLOCK_TREE_MIDDLE_SPAN       = 400
 export CLOCK_TREE_CLUSTER_SIZE      = 32
 export CLOCK_TREE_CLUSTER_SMALL     = 4
-export CLOCK_TREE_CLUSTER_SPAN      = 250
+export CLOCK_TREE_CLUSTER_SPAN      = 200
 export CLOCK_TREE_LEAF_CELLS        = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export CLOCK_TREE_NESTED_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TREE_TRUNK_CELL        = sky130_fd_sc_hd__clkinv_16
