@@ -15,6 +15,7 @@ set core_size_margin     0.5
 set aspect_target        2.0
 set aspect_margin        5.0
 set order_slack_um       10.0
+set output_register_um   200.0
 
 set failures 0
 
@@ -401,6 +402,68 @@ foreach a $common_west b $common_east {
 }
 result pin-order [expr {$first_difference eq "" && $streams_ok && [llength $common_west] > 0}] \
   "[llength $common_west] bits paired across the block[expr {$first_difference ne "" ? ", $first_difference" : ""}][expr {$streams_ok ? "" : ", streams out of order"}]"
+
+# ------------------------------------------------------------------------------
+# Output registers
+# ------------------------------------------------------------------------------
+
+# The plan puts the output registers at the east end: each stream output
+# comes from its register, through buffers and inverters only, within
+# output_register_um of its pin (path length along x and y).
+proc output_register {bterm} {
+  set net [$bterm getNet]
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getIoType] eq "INPUT"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return NULL
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+set far_outputs {}
+set output_count 0
+set worst_output 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(pt\d|cand)_out_} [$bterm getName]]} {
+    continue
+  }
+  incr output_count
+  set register [output_register $bterm]
+  if {$register eq "NULL"} {
+    lappend far_outputs "[$bterm getName] has no register behind buffers"
+    continue
+  }
+  set pin [$bterm getBBox]
+  set reg [$register getBBox]
+  set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$reg xMin] + [$reg xMax]) / 2)
+                      + abs(([$pin yMin] + [$pin yMax]) / 2 - ([$reg yMin] + [$reg yMax]) / 2)}]
+  set worst_output [expr {max($worst_output, $distance)}]
+  if {$distance > $output_register_um * $dbu} {
+    lappend far_outputs "[$bterm getName] [um $distance] um from [$register getName]"
+  }
+}
+result output-registers [expr {[llength $far_outputs] == 0 && $output_count > 0}] \
+  "[llength $far_outputs] of $output_count stream outputs beyond $output_register_um um of their register, worst [um $worst_output] um[expr {[llength $far_outputs] ? ": [join [lrange $far_outputs 0 2] {; }]" : ""}]"
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -95,6 +95,25 @@ $flop setLocation [expr {[$column xMax] + 30 * $dbu}] [expr {[$column yMin] + 10
 write_case keep_out keep-outs
 $flop setLocation $x $y
 
+# The register of pt0_out_data[29] moved to the middle of the street, where
+# the placer had left it before the output bands
+set net [[$block findBTerm {pt0_out_data[29]}] getNet]
+while 1 {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {[[$driver getMaster] isSequential]} {
+    break
+  }
+  set net [[$driver findITerm A] getNet]
+}
+lassign [$driver getLocation] x y
+$driver setLocation [expr {1420 * $dbu}] [expr {1360 * $dbu}]
+write_case output_register output-registers
+$driver setLocation $x $y
+
 # One chain cut, a flop feeding itself again
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL" && [[$inst findITerm Q] getNet] ne "NULL"} {
