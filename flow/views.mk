@@ -2,7 +2,7 @@
 # views.mk    Hand-off views of the final layout and their read-back
 # ==============================================================================
 
-.PHONY: views views-readback views-readback-selftest
+.PHONY: views views-readback views-readback-selftest datasheet-figures
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -159,3 +159,15 @@ views-readback-selftest: $(READBACK_DIR)/model_slow.txt $(READBACK_DIR)/block_sl
 	@$(call expect_failure,views-readback,$(READBACK_CASES)/table_missing.log,$(call READBACK_COMPARE,slow,\
 	  $(READBACK_CASES)/missing.txt,$(READBACK_DIR)/block_slow.txt),missing)
 	@echo "views-readback-selftest: PASS"
+
+# ------------------------------------------------------------------------------
+# Figures of the integration notes
+# ------------------------------------------------------------------------------
+
+# Pin loads, clock tree arcs, clock arrivals and port times, from the views,
+# the read-back's model tables and the sign-off run's timing of mode func
+DATASHEET_SIGNOFF ?= build/signoff/senna_spm
+
+datasheet-figures: $(READBACK_DIR)/model_slow.txt $(READBACK_DIR)/model_fast.txt
+	set -o pipefail; python3 scripts/datasheet_figures.py $(HANDOFF_DIR) $(READBACK_DIR) $(DATASHEET_SIGNOFF) \
+	  | tee $(READBACK_DIR)/datasheet_figures.txt
