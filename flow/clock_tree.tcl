@@ -389,6 +389,22 @@ proc cells_above {inst} {
   }
 }
 
+# The flip-flops keep the places that the scan chains were stitched by; the
+# clock gates move to their registers above. The
+# tree's cells, legalized in each balance round below, and the buffers and
+# sizes of the timing repair behind it in cts.tcl are placed round them, and
+# cts.tcl frees them again at its end. In run S2 this stage moved registers
+# up to 33 um aside, and two chains stepped back west by up to 54 um.
+set ::clock_tree_locked {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {__s?e?df[a-z]*_[0-9]+$} [$master getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend ::clock_tree_locked $inst
+  }
+}
+utl::info FLW 955 "[llength $::clock_tree_locked] flip-flops held in place through the clock tree stage"
+
 global_connect
 set_propagated_clock [all_clocks]
 lassign $::env(CLOCK_TREE_PAD_DELAY) pad_slow pad_fast

@@ -40,6 +40,11 @@ repair_timing_helper
 source [file join [file dirname [info script]] static_nets.tcl]
 detailed_placement
 check_placement -verbose
+
+# The registers, held in place since the tree was built, may move again.
+foreach inst $::clock_tree_locked {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
