@@ -12,10 +12,12 @@ and ring on the north edge. The behaviour at the ports is stated in the
 Senna-SPM interface document, and the structure in the Senna-SPM
 specification.
 
-The block is signed off: the whole sign-off run S1 (``make signoff`` from a
-clean checkout of commit 2241d2f) ended in ``SIGNOFF PASS``. Every figure
+The block is signed off: the whole sign-off run S3 (``make signoff`` from a
+clean checkout of commit 76420af) ended in ``SIGNOFF PASS``. Every figure
 below comes from that run, its views (``make views``) and their read-back
-(``make views-readback``), unless it names another.
+(``make views-readback``), unless it names another. The tables of pin loads,
+clock insertion and port times are printed by ``make datasheet-figures``
+(scripts/datasheet_figures.py) from those views and that run.
 
 1 Views
 =======
@@ -151,21 +153,28 @@ Pins                        x, um
 The north pins sit in the gap between two SRAM columns, which holds no
 cells, so the first buffer of each ring input lies in the street, about
 460 um below its pin. The point and candidate input registers stand beside
-their lanes and the window, so their inputs carry long wires too. The pin
-loads and limits of the timing model at ss are listed below. The slew limits
-are the design-wide limit of the block's constraints (1.5 ns) less the slew
-that the block's own wire adds. The budgets assume a driver as strong as
+their lanes and the window, so their inputs carry long wires too. Each point
+and candidate output comes from its register in a band along the east edge,
+within 200 um of its pin (141 um at most), through a port buffer, so these
+outputs carry little of the block's own wire. The pin loads and limits of
+the timing model at ss are listed below. The input slew limits are the
+design-wide limit of the block's constraints (1.5 ns) less the slew that the
+block's own wire adds, and the output load limits the driver's capacitance
+limit less the pin's own wire. The budgets assume a driver as strong as
 sky130_fd_sc_hd__buf_4 on every input.
 
 ==============================  ===================  ==============================
 Pins                            Capacitance, fF      Limit
 ==============================  ===================  ==============================
-``ptK_in_*``                    12 to 205            1.22 ns slew at the pin
-``cand_in_*``                   21 to 122            1.43 ns slew at the pin
-``scan_*``, ``rst_n``           6 to 221             1.43 ns slew at the pin
-``ring_in_data``                49 to 103            1.40 ns slew at the pin
-``ring_rst_n``                  82                   1.43 ns slew at the pin
-Outputs                         5 to 282 (own wire)  at most 81 fF of load
+``ptK_in_*``                    12 to 210            1.21 ns slew at the pin
+``cand_in_*``                   18 to 129            1.37 ns slew at the pin
+``scan_*``, ``rst_n``           6 to 72              1.44 ns slew at the pin
+``ring_in_data``                49 to 100            1.43 ns slew at the pin
+``ring_rst_n``                  87                   1.43 ns slew at the pin
+``ptK_out_*``                   9 to 15 (own wire)   at most 66 fF of load
+``cand_out_*``                  10 to 15 (own wire)  at most 67 fF of load
+``scan_out``                    9 to 109 (own wire)  at most 71 fF of load
+``ring_out_data``               53 to 125 (own wire) at most 226 fF of load
 ==============================  ===================  ==============================
 
 4 Power
@@ -212,9 +221,9 @@ heights, and the chip's straps must then follow the moved ones.
 4.3 Power and IR drop
 ---------------------
 
-The block took 148 mW on the sustained workload at the typical corner in run
-S1, 16.6 mW of it in the clock tree and 97 mW in the SRAMs. The static IR
-drop of that run was 0.059% (1.06 mV) on the worse rail. Both rest on the
+The block took 150.7 mW on the sustained workload at the typical corner in
+run S3, 18.8 mW of it in the clock tree and 97 mW in the SRAMs. The static
+IR drop of that run was 0.059% (1.06 mV) on the worse rail. Both rest on the
 assumptions below.
 
 ==================================  ==============================================
@@ -226,7 +235,7 @@ Activity of the sustained workload  four points and one candidate in every cycle
 ==================================  ==============================================
 
 The chip's own drop at the block's pins adds to the block's, and the two
-together must stay under 3% per rail. With the block's share of run S1, the
+together must stay under 3% per rail. With the block's share of run S3, the
 chip may drop up to 2.9% at the block's pins, provided every met5 strap is
 fed.
 
@@ -241,7 +250,7 @@ block, built from the approved clock cells.
 The insertion delay of the trees is listed below in two forms. The model
 column gives the clock tree arcs of the timing models, from a sharp edge at
 the clock pin without derates, which is what the chip's tools read. The
-sign-off columns give the arrival at the register clock pins in run S1,
+sign-off columns give the arrival at the register clock pins in run S3,
 with sky130_fd_sc_hd__buf_4 driving the clock pin and the 5% derates, and the
 spread over all registers of the clock.
 
@@ -249,21 +258,23 @@ spread over all registers of the clock.
 Clock     Corner  Model, ns       Sign-off min / mean /    Spread, ns
                                   max, ns
 ========  ======  ==============  =======================  ==========
-clk       ss      3.11 to 3.77    3.74 / 4.02 / 4.28       0.54
-clk       ff      1.20 to 1.41    1.39 / 1.50 / 1.59       0.19
-ring_clk  ss      1.12 to 1.76    1.64 / 1.73 / 1.94       0.29
-ring_clk  ff      0.43 to 0.61    0.61 / 0.64 / 0.70       0.08
+clk       ss      3.43 to 4.21    4.13 / 4.44 / 4.72       0.59
+clk       ff      1.32 to 1.56    1.53 / 1.65 / 1.73       0.20
+ring_clk  ss      1.15 to 1.77    1.64 / 1.72 / 1.92       0.28
+ring_clk  ff      0.44 to 0.62    0.61 / 0.63 / 0.69       0.08
 ========  ======  ==============  =======================  ==========
 
-The registers on port paths lie within 0.49 ns of the mean arrival (port
+The registers on port paths lie within 0.26 ns of the mean arrival (port
 skew, worst corner), inside the 0.5 ns that sign-off allows. The tree is the
 block's own, built from the floorplan (Senna-SPM specification, section 5.4):
-10 to 15 cells from the pin to a register, 2,149 clock cells in all.
+11 to 17 cells from the pin to a register, counted through every buffer,
+inverter, gate and the mux (11 to 15 in run S1 counted alike), and 2,551
+clock cells in all.
 
 The chip's tree should reach the block's ``clk`` pin earlier than the
 registers that talk to the block by the block's mean insertion delay, as the
-chip's timer finds it through the model with the chip's own driver (about 3.4 ns at
-ss and 1.3 ns at ff for a sharp edge). The port budgets of section 6.1 count
+chip's timer finds it through the model with the chip's own driver (about 3.8 ns at
+ss and 1.4 ns at ff for a sharp edge). The port budgets of section 6.1 count
 from that mean arrival. OpenROAD's tree builder reads the insertion delay
 from the timing model, unless its option ``-no_insertion_delay`` is given.
 ``ring_clk`` needs no balancing against ``clk``, since every crossing is
@@ -329,20 +340,20 @@ outputs the earliest and latest arrival after that edge, with 20 fF of load.
 =====================  =================  =================  ==================  ==================
 Ports                  Setup ss, ns       Hold ss, ns        Setup ff, ns        Hold ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_in_*``           -2.37 to 0.50      1.44 to 2.97       -0.94 to 0.03       0.67 to 1.15
-``cand_in_*``          -2.26 to -0.11     1.84 to 2.89       -0.91 to -0.18      0.77 to 1.12
-``scan_in``            -1.78 to -0.74     1.57 to 2.45       -0.73 to -0.41      0.67 to 0.97
-``scan_en``            1.53               1.92               0.48                0.70
-``ring_in_data``       1.73 to 6.97       -0.15 to 0.70      0.47 to 1.83        0.05 to 0.31
+``ptK_in_*``           -2.69 to -0.11     1.68 to 3.33       -1.07 to -0.20      0.71 to 1.30
+``cand_in_*``          -2.60 to -0.24     2.60 to 3.25       -1.04 to -0.20      1.03 to 1.27
+``scan_in``            -2.31 to -0.87     1.75 to 2.98       -0.94 to -0.45      0.69 to 1.12
+``scan_en``            1.52               2.24               0.54                0.88
+``ring_in_data``       1.73 to 7.20       -0.05 to 0.58      0.46 to 1.98        0.09 to 0.27
 =====================  =================  =================  ==================  ==================
 
 =====================  =================  =================  ==================  ==================
 Ports                  Earliest ss, ns    Latest ss, ns      Earliest ff, ns     Latest ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_out_*``          4.15               7.63               1.52                2.72
-``cand_out_*``         4.04               6.58               1.50                2.33
-``scan_out``           4.12               6.05               1.53                2.20
-``ring_out_data``      2.51               3.24               0.88                1.17
+``ptK_out_*``          4.76               5.79               1.75                2.13
+``cand_out_*``         4.85               5.79               1.78                2.12
+``scan_out``           4.84               6.41               1.78                2.36
+``ring_out_data``      2.20               3.30               0.79                1.17
 =====================  =================  =================  ==================  ==================
 
 6.3 Read-back
@@ -360,26 +371,24 @@ against the LEF, and that no obstruction covers a pin. The resets are left
 out of the timing comparison, since the block bounds them by a maximum delay
 that a Liberty arc cannot hold.
 
-The largest differences of run S1 are listed below.
+The largest differences of run S3 are listed below.
 
 ======  ==========  ==========  ==========  ==========
 Corner  Setup, ps   Hold, ps    Late, ps    Early, ps
 ======  ==========  ==========  ==========  ==========
-ss      -13.5       +12.3       +10.1       -21.4
-ff      +4.8        +4.1        -7.1        -8.3
+ss      -13.4       +12.9       +5.9        -5.9
+ff      -2.3        +3.8        -2.1        -2.0
 ======  ==========  ==========  ==========  ==========
 
-At ss one port time lies beyond the 20 ps tolerance, so the read-back fails
-there: the earliest arrival of ``pt0_out_data[29]`` is 6.193 ns in the model
-and 6.214 ns in the block. The output registers stand in the middle of the
-street, so this output carries 88 fF of its own wire, and the model's table
-has three load points from there, between which the chip's 20 fF is
-interpolated. The model puts that output 21 ps earlier than the block does,
-which is on the safe side for the chip's hold check there. The
-fast corner and the GDS read-back pass, and the self-test fails on every
-broken view. The differences come from the models' tables. Their load axis
-starts above the 20 fF of the budgets and their slew axis steps coarsely,
-so the chip's times are extrapolated or interpolated.
+Every port time agrees within the tolerance at both corners, and the GDS
+read-back passes; the self-test fails on every broken view. The differences
+come from the models' tables, whose load axis starts at the pin's own wire
+and whose slew axis steps coarsely, so the chip's times are interpolated or
+extrapolated. In run S1 the output registers stood beside the lanes and the
+window, up to 2.6 mm from their pins, and one output with 88 fF of its own
+wire read 21.4 ps early in the ss model, beyond the tolerance; with the
+registers at the east edge the outputs agree within 6 ps, and the inputs,
+whose registers stay beside their lanes, within 13.4 ps.
 
 7 Resets
 ========
@@ -486,7 +495,7 @@ both corners with a 10% derate, and every figure below is an estimate:
 * the SRAM read path, whose data arrives after the falling edge and has half
   a cycle to its register,
 * hold at the SRAM inputs at ff,
-* the minimum period of the timing model (12.13 ns for ``clk`` at ss), which
+* the minimum period of the timing model (12.15 ns for ``clk`` at ss), which
   includes the SRAM paths,
 * the power and IR drop of section 4.3, which assume 8 mW for each SRAM.
 
@@ -528,18 +537,19 @@ The items below are open for this hand-off. None of them is a sign-off item.
 Item                                                    State
 ======================================================  ==================================================
 Clock tree aim                                          about 8 levels and 3 ns were the aim; the tree has
-                                                        10 to 15 cells and 4.02 ns at ss, and a port skew
-                                                        of 0.49 ns against the 0.5 ns window
+                                                        11 to 17 cells and 4.44 ns at ss (4.02 ns in run
+                                                        S1, before the output registers moved to the
+                                                        east edge)
 Mode shift in the timing model                          the models are of mode func only
 Reset arcs of the timing model                          not equivalent to the block's own reset bound
 LVS of the powered netlist against the GDS              not run on its own; sign-off's LVS passed on the
                                                         final netlist
 Antenna figures of the LEF                              taken from the router's abstract, not read back
-Timing model read-back at ss                            one output (``pt0_out_data[29]``, earliest arrival)
-                                                        21.4 ps off the block, beyond the 20 ps tolerance
-                                                        (section 6.3)
+Input registers                                         beside their lanes, not at the west edge as first
+                                                        planned (Senna-SPM specification, section 6.1), so
+                                                        the inputs carry up to 210 fF of the block's wire
 SRAM input slew                                         sign-off holds the SRAM inputs to the design-wide
                                                         1.5 ns; the own check ``sram-slew`` holds them to
-                                                        0.5 ns (0.422 ns worst in run S1)
+                                                        0.5 ns (0.493 ns worst in run S3)
 SRAM timing and power                                   estimates (section 10)
 ======================================================  ==================================================

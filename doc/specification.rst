@@ -328,8 +328,10 @@ routing only.
 The four columns take 4 x 683.1 + 3 x 80 = 2972.4 um, which leaves
 (3616.06 - 2972.4) / 2 = 321.8 um at each end of the core. The columns stand
 80 um apart for the side pins of both ports, and the end columns keep 40 um
-to the end rows. Input registers sit at the west end of the street and
-output registers at the east end. The lanes run along the SRAM edges, and
+to the end rows. The output registers sit at the east end, in bands 40 um
+deep along the east edge, each beside the pins of 16 neighbouring outputs
+and within 200 um of its own pin (141 um at most in run S3). The input registers sit beside
+their lanes and the window (section 6.1). The lanes run along the SRAM edges, and
 the track window takes the middle of the street. The clock and ring pins
 enter through the north gap between columns 1 and 2, beside the ring node.
 
@@ -408,7 +410,7 @@ Gate buffer              clkbuf_16             beside the gate, up to 3
                                                middle inverters within 700 um
 Middle                   clkinv_8              up to 3 leaves within 400 um
 Leaf                     clkinv_8, clkinv_16   up to 32 registers within
-                                               250 um
+                                               200 um
 =======================  ====================  ================================
 
 A gate with a single middle inverter drives it without a gate buffer. The
@@ -427,7 +429,13 @@ every load is early, round by round. The balance is made at the fast corner,
 where hold is checked, with the SRAM pins held 0.04 ns ahead of the
 registers. Balanced at the slow corner instead, the tree spread 0.2 ns at ff
 and needed more than four times the hold buffers. Timing repair would resize
-and remove cells that a script placed, so they are marked dont-touch.
+and remove cells that a script placed, so they are marked dont-touch. The
+flip-flops stay where the scan chains were stitched: they are held in place
+from the first balance round to the end of the repair behind the tree, and
+the tree's cells, the gates and the repair's buffers are legalized round
+them. Leaves of up to 250 um let one window leaf reach 152.5 ps of clock-pin
+slew at tt (run P-A), and a legalization that moved registers let two
+chains step back west (run S2).
 
 The figures of the tree on the frozen outline are listed below, against the
 stock tree builder on the same placed layout, after the timing repair that
@@ -498,11 +506,15 @@ all                        shift  0 to 20          0 to 20
 =========================  =====  ===============  ================
 
 A point input has 13.333 - 5.3 - 0.4 = 7.6 ns to reach its input register, and
-a candidate 6.2 ns, so both input registers could sit at the west edge. The placement puts
-them beside their lanes and the window instead, and the long input nets fit
-the budget (run F1). An output
-has 13.333 - 6.0 - 0.4 = 6.9 ns from its register, so the output registers sit
-at the east edge.
+a candidate 6.2 ns, so both input registers could sit at the west edge. They
+sit beside their lanes and the window instead, and the long input nets fit
+the budget (run F1): held at the west edge, lane 3's input registers lay
+2.8 mm from its bucket flag read, which then missed setup at placement by
+0.32 ns (run P-B). An output has 13.333 - 6.0 - 0.4 = 6.9 ns from its
+register. The output registers sit at the east edge, so that an output's
+time depends on little of the block's own wire and the timing model holds it
+at the budgets' load (run S3: the outputs' model times within 5.9 ps of the
+block's).
 
 6.2 Internal paths
 ------------------

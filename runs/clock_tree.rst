@@ -141,3 +141,16 @@ typical 139.6 ps and the clock power 16.6 mW. The tree held 2,149 cells of
 from a sharp edge at the pin as 3.11 to 3.77 ns at ss and 1.20 to 1.41 ns at
 ff.
 
+With the output registers at the east edge (runs/output_bands.rst) one
+window leaf reached 152.5 ps of clock-pin slew at typical (run P-A), so the
+leaves now hold their registers within 200 um in place of 250 um, and the
+flip-flops are held in place while the tree and its repair are legalized,
+so that the scan chains keep their order. On the routed layout of the whole
+sign-off run S3 (commit 76420af) the clocks group passed 13 of 13 items. The
+mean clock arrival was 4.44 ns at ss, 2.47 ns at typical and 1.65 ns at ff,
+the skew 0.59 ns, the port skew 0.26 ns, the worst clock-pin slew at typical
+116.3 ps and the clock power 18.8 mW. The tree held 2,551 cells, 11 to 17
+from the pin to a register counted through every buffer, inverter, gate and
+the mux (11 to 15 in run S1 counted alike). The timing models give its
+insertion delay from a sharp edge at the pin as 3.43 to 4.21 ns at ss and
+1.32 to 1.56 ns at ff.

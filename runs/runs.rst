@@ -36,6 +36,21 @@ F7     2f3f335   finished, sign-off   +1.67     0      +0.083    0           cle
                  groups
 S1     2241d2f   routed, sign-off     +1.20     0      +0.078    0           clean  537,687      runs/signoff_s1.rst
                  SIGNOFF PASS
+P-0    2241d2f   placement            +1.43     0      +0.16     0           n/a    not taken    runs/output_bands.rst
+P-A    7e7642b   placement            +1.19     0      +0.14     2 edges     n/a    not taken    runs/output_bands.rst
+P-B    7e7642b+  placement            -0.32     -0.32  +0.10     4 edges     n/a    not taken    runs/output_bands.rst
+P-A    7e7642b   routed, sign-off     +1.720    0      +0.089    0           clean  not taken    runs/output_bands.rst
+                 groups (clock slew
+                 FAIL)
+P-A2   8413e40   routed, sign-off     +1.118    0      +0.057    0           clean  not taken    runs/output_bands.rst
+                 groups
+S2     66c219f   routed, sign-off     +1.118    0      +0.057    0           clean  551,196      runs/output_bands.rst
+                 SIGNOFF PASS, own
+                 chain check FAIL
+P-A3   76420af   routed, sign-off     +1.180    0      +0.064    0           clean  not taken    runs/output_bands.rst
+                 groups
+S3     76420af   routed, sign-off     +1.180    0      +0.064    0           clean  546,829      runs/signoff_s3.rst
+                 SIGNOFF PASS
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of
@@ -44,5 +59,7 @@ clock tree and global route stages and on OpenROAD's parasitics after
 routing. The flow times mode func with ``scan_en`` free, so its worst setup
 path is often ``scan_en`` into the ring node, which sign-off holds constant
 in that mode. Runs C2 to C5 were not kept because of their hold buffers or
-clock slew. A commit marked + is the commit with the working tree's changes
+clock slew. In runs P-A and P-B "edges" counts the global route edges over
+the adjusted capacity at placement, each with free tracks left; their DRC is
+the router's own. A commit marked + is the commit with the working tree's changes
 of that time on it, which later commits hold.

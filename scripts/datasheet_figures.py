@@ -129,11 +129,14 @@ def main():
         slews = [slow[n]["max_transition"] for n in names if "max_transition" in slow[n]]
         print(f"  {label:16s} {span(min(caps), max(caps), 0)} fF, "
               f"slew at most {min(slews):.2f} ns")
-    outputs = [n for n, p in slow.items() if p["direction"] == "output"]
-    caps = [slow[n]["capacitance"] * 1000 for n in outputs]
-    room = [(slow[n]["max_capacitance"] - slow[n]["capacitance"]) * 1000 for n in outputs]
-    print(f"  {'outputs':16s} {span(min(caps), max(caps), 0)} fF own, "
-          f"load at most {min(room):.0f} fF")
+    for label, pattern in OUTPUT_GROUPS:
+        names = [n for n, p in slow.items() if p["direction"] == "output" and re.match(pattern, n)]
+        if not names:
+            fail(f"no output matches {pattern}")
+        caps = [slow[n]["capacitance"] * 1000 for n in names]
+        room = [(slow[n]["max_capacitance"] - slow[n]["capacitance"]) * 1000 for n in names]
+        print(f"  {label:16s} {span(min(caps), max(caps), 0)} fF own, "
+              f"load at most {min(room):.0f} fF")
 
     print("Clock tree arcs of the models (sharp edge), ns")
     for corner in CORNERS:

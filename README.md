@@ -11,32 +11,29 @@ counters. The block is one flat level, `senna_spm`, built in sky130
 
 ![Routed layout](runs/routed.png)
 
-The block is **signed off**: the whole sign-off run S1 (`make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 2241d2f) ended in
+The block is **signed off**: the whole sign-off run S3 (`make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 76420af) ended in
 `SIGNOFF PASS`, and the project's own checks (`make checks`, the
-approved-cell check and their self-tests) passed on the same layout. The
-read-back of the hand-off views failed at ss on one output, whose model
-time lies 21.4 ps from the block's against a tolerance of 20 ps
-(`doc/integration.rst`, section 6.3), so `make signoff` exits non-zero; the
-fast corner and the GDS read-back pass. The RTL is frozen at commit b0771a7: from there on an RTL change needs
-a reason from a report, a review or a failing test.
+approved-cell check and their self-tests) and the read-back of the hand-off
+views passed on the same layout, so `make signoff` exited 0. The RTL is
+frozen at commit b0771a7: from there on an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Release 1.0
 
-Release 1.0 is the database that run S1 built from a clean checkout of
-commit 2241d2f. `signoff run signoff/senna_spm.toml --release` on that
-database ended in `SIGNOFF PASS senna_spm: 29 passed; not applicable: lock,
-frozen, rebuilt, levels, faults` (the lock group compares against the locked
-limits, which the build clone did not hold; `signoff lock` in this checkout
-passes). The figures below come from that commit.
+Release 1.0 is the database that run S3 built from a clean checkout of
+commit 76420af. Its release run (`signoff run signoff/senna_spm.toml --release` on that database) had not ended when this was written. The figures below come from that commit.
 
 Closed: the frozen outline, the block's own clock tree, the slew misses (at
 their cause and by the ECO stage), the cell growth, and the hand-off views
-with their read-back and the integration notes. Open, and listed in the
+with their read-back (both corners and the GDS) and the integration notes.
+The read-back's one miss of run S1 (an output 21.4 ps off in the ss model)
+was closed at its cause: the output registers now stand at the east edge as
+the plan places them (runs/output_bands.rst). Open, and listed in the
 integration notes (section 12): the clock tree's aim of about 8 levels and
-3 ns (10 to 15 cells, 4.02 ns at ss), one output of the ss timing model
-21.4 ps off the block against the read-back's 20 ps, and the estimates that
-rest on the SRAMs' typical-only model.
+3 ns (11 to 17 cells, 4.44 ns at ss), the input registers beside their
+lanes rather than at the west edge, and the estimates that rest on the
+SRAMs' typical-only model.
 
 To rebuild the views, run `make signoff` on a clean checkout of the release
 commit (or `make views` after `make signoff-layout`); they appear in
@@ -44,34 +41,36 @@ commit (or `make views` after `make signoff-layout`); they appear in
 
 ## Targets and results
 
-Each figure comes from run S1 (commit 2241d2f) unless its source says
+Each figure comes from run S3 (commit 76420af) unless its source says
 otherwise; runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds
 the recorded figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +1.20 ns (func), +5.34 ns (shift) | S1 sign-off |
-| Hold, every corner and mode | met | +0.078 ns at ff, func and shift | S1 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S1 sign-off |
-| SRAM input slew | at most 0.5 ns at ss | 0.422 ns worst | make checks (sram-slew), S1 |
-| Cells | about 34,000 | 28,119 synthesized, 38,891 placed | S1 sign-off |
-| Cell area | | 537,687 um2 (364,978 um2 synthesized) | S1 sign-off, runs/cell_breakdown.rst |
+| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +1.18 ns (func), +5.18 ns (shift) | S3 sign-off |
+| Hold, every corner and mode | met | +0.091 ns (func), +0.064 ns (shift) at ff | S3 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S3 sign-off |
+| SRAM input slew | at most 0.5 ns at ss | 0.493 ns worst | make checks (sram-slew), S3 |
+| Cells | about 34,000 | 28,119 synthesized, 39,921 placed | S3 sign-off |
+| Cell area | | 546,829 um2 (364,978 um2 synthesized) | S3 sign-off, runs/cell_breakdown.rst (S1) |
 | Window depth | 16 to 32, nearest 34,000 cells | 32 (tower rate 2.34 MHz) | runs/window_depth.rst |
-| Point throughput | 300 M points/s | 300.0 M/s | bench test=workload, S1 |
-| Candidate throughput | 75 M candidates/s | 75.0 M/s | bench test=workload, S1 |
-| Point latency | at most 7 cycles | 7 | bench test=workload, S1 |
-| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S1 |
-| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.2% | S1 sign-off, make checks |
-| Clock tree | about 8 levels, 3 ns at ss | 10 to 15 cells, 4.02 ns mean at ss, skew 0.76 ns, port skew 0.49 ns | S1 sign-off, runs/clock_tree.rst |
-| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S1 |
-| Scan | 8 chains within 10% | 8 x 1392-1393 flops, shift simulation clean | make checks, S1 |
-| Clock gating | every stage, slot and counter bank | 96.15% of flops gated | make checks, S1 |
-| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S1 |
-| Static IR drop | under 3% per rail | 0.059% (1.06 mV, SRAMs at 8 mW, estimate) | S1 sign-off |
-| Hold buffers | under 8% of cell area | 2.02% | make checks, S1 |
-| Power | | 148 mW on the workload, typical corner, 16.6 mW of it clock (estimate) | S1 sign-off |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; all mutants killed | S1 sign-off |
-| DRC, LVS, antennas | clean | clean | S1 sign-off |
+| Point throughput | 300 M points/s | 300.0 M/s | bench test=workload, S3 |
+| Candidate throughput | 75 M candidates/s | 75.0 M/s | bench test=workload, S3 |
+| Point latency | at most 7 cycles | 7 | bench test=workload, S3 |
+| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S3 |
+| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.3% | S3 sign-off, make checks |
+| Clock tree | about 8 levels, 3 ns at ss | not met: 11 to 17 cells, 4.44 ns mean at ss, skew 0.59 ns, port skew 0.26 ns | S3 sign-off, runs/clock_tree.rst |
+| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S3 |
+| Output registers | at the east end | every stream output within 200 um of its register (141 um worst) | make checks (output-registers), S3 |
+| View read-back | model port times within 20 ps of the block | 13.4 ps worst (inputs at ss), outputs within 5.9 ps | make views-readback, S3 |
+| Scan | 8 chains within 10% | 8 x 1392-1393 flops, shift simulation clean | make checks, S3 |
+| Clock gating | every stage, slot and counter bank | 96.15% of flops gated | make checks, S3 |
+| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S3 |
+| Static IR drop | under 3% per rail | 0.059% (1.06 mV, SRAMs at 8 mW, estimate) | S3 sign-off |
+| Hold buffers | under 8% of cell area | 2.21% | make checks, S3 |
+| Power | | 150.7 mW on the workload, typical corner, 18.8 mW of it clock (estimate) | S3 sign-off |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; all mutants killed | S3 sign-off |
+| DRC, LVS, antennas | clean | clean | S3 sign-off |
 
 The SRAM macros have a typical-only timing model and no power model, so every
 SRAM timing, power and IR figure is an estimate. Open items and the known
@@ -94,6 +93,7 @@ which also says which tool runs each step.
 | `make cts route eco finish` | Clock tree, routing, the ECO stage on the routed layout, fill, GDS and parasitics |
 | `make views` | Hand-off views in `build/handoff` (GDS, LEF, Liberty at ss and ff, netlists, SPEF, SDC, scan chain order) |
 | `make views-readback` | Reads the views back with the chip's tools and compares the models' port timing with the block's (`views-readback-selftest` shows it failing on broken views) |
+| `make datasheet-figures` | Prints the integration notes' tables of pin loads, clock insertion and port times from the views, the read-back and the sign-off run |
 | `make checks` | The project's own checks on the final layout: scan shift, known outputs after reset, hold-buffer area, clock gating, floorplan, SRAM input slew |
 | `make cell-breakdown` | Added and resized cells by kind and stage, from synthesis to the final layout |
 | `make signoff` | Every stage from a clean checkout to GDS, then the sign-off run (`SIGNOFF_ARGS=--record` records it) and the project's own checks |
