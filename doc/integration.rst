@@ -550,6 +550,8 @@ Input registers                                         beside their lanes, not 
                                                         the inputs carry up to 210 fF of the block's wire
 SRAM input slew                                         sign-off holds the SRAM inputs to the design-wide
                                                         1.5 ns; the own check ``sram-slew`` holds them to
-                                                        0.5 ns (0.493 ns worst in run S3)
+                                                        0.5 ns (0.493 ns worst in run S3, little left;
+                                                        timing repair took out 83 of the 440 SRAM
+                                                        channel buffers)
 SRAM timing and power                                   estimates (section 10)
 ======================================================  ==================================================

@@ -107,10 +107,10 @@ ff      -2.3       +4.9       -2.6             -1.9
 ======  =========  =========  ===============  ===============
 
 The outputs, 21.4 ps off in run S1, now lie within 6.8 ps; the inputs keep
-their long wires and differences of up to 15.3 ps at ss. On the routed P-A2
-layout the farthest output register lies 149 um from its pin
-(``pt0_out_valid``), and every output leaves through the flow's port buffer
-within about 100 um of its pin. Output hold now takes a few hold buffers
+their long wires and differences of up to 15.3 ps at ss. On the routed P-A
+layout the farthest output register lay 149 um from its pin
+(``pt0_out_valid``, measured from the cell's corner), and every output left
+through the flow's port buffer within about 100 um of its pin. Output hold now takes a few hold buffers
 between register and port buffer, since the short wire no longer delays the
 output.
 

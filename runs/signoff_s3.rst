@@ -106,7 +106,9 @@ ff      -2.3       +3.8       -2.1             -2.0
 ======  =========  =========  ===============  ===============
 
 The worst SRAM input slew, 0.493 ns against the own limit of 0.5 ns, has
-little left (0.422 ns in run S1).
+little left (0.422 ns in run S1). Timing repair took out 83 of the 440 SRAM
+channel buffers in this run (45 in run S1), as it may where a net does
+not need its buffer; the own check is what holds these pins to 0.5 ns.
 
 The hand-off views of this run were overwritten once in its build folder by
 a ``make datasheet-figures`` call from another checkout that named this
