@@ -121,7 +121,12 @@ printed the tables of the integration notes.
 =========
 
 The release run, ``signoff run signoff/senna_spm.toml --release`` on the
-same database, had not ended when this record was written.
+same database with runs/signoff.csv of run S3, ended::
+
+    PASS  lvs          10 of 10 items passed, 1478 s
+    PASS  drc          3 of 3 items passed, 2837 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS senna_spm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 5 Not checked
 =============

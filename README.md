@@ -22,7 +22,12 @@ report, a review or a failing test.
 ## Release 1.0
 
 Release 1.0 is the database that run S3 built from a clean checkout of
-commit 76420af. Its release run (`signoff run signoff/senna_spm.toml --release` on that database) had not ended when this was written. The figures below come from that commit.
+commit 76420af. `signoff run signoff/senna_spm.toml --release` on that
+database ended in `SIGNOFF PASS senna_spm: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, faults`, with the record group passing 21 of 21
+items against runs/signoff.csv (the lock group compares against the locked
+limits, which the build clone did not hold; `signoff lock` in this checkout
+passes). The figures below come from that commit.
 
 Closed: the frozen outline, the block's own clock tree, the slew misses (at
 their cause and by the ECO stage), the cell growth, and the hand-off views
