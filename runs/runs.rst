@@ -50,7 +50,8 @@ S2     66c219f   routed, sign-off     +1.118    0      +0.057    0           cle
 P-A3   76420af   routed, sign-off     +1.180    0      +0.064    0           clean  not taken    runs/output_bands.rst
                  groups
 S3     76420af   routed, sign-off     +1.180    0      +0.064    0           clean  546,829      runs/signoff_s3.rst
-                 SIGNOFF PASS
+                 SIGNOFF PASS,
+                 --release PASS
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of
