@@ -60,6 +60,32 @@ if {$limited == 0} { fail "no input pin found in $liberty" }
 write_text [file join $out_dir [file tail $liberty]] [join $kept "\n"]
 
 # ------------------------------------------------------------------------------
+# Sign-off Liberty
+# ------------------------------------------------------------------------------
+
+# The kit's view charges 13.8 pJ on every clock edge of each port, selected or
+# not, which gives 4.17 mW for each SRAM on the sign-off workload. The
+# specification's 8 mW estimate for each SRAM stands for the whole macro and
+# is added by the sign-off limits, so the sign-off's copy of the view keeps
+# everything but these internal power groups.
+
+set kept {}
+set groups 0
+set depth 0
+foreach line [split [read_text $liberty] "\n"] {
+    if {$depth == 0 && [regexp {^\s*internal_power\s*\(} $line]} {
+        incr groups
+    } elseif {$depth == 0} {
+        lappend kept $line
+        continue
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+}
+if {$groups == 0} { fail "no internal power group found in $liberty" }
+if {$depth != 0} { fail "unbalanced braces in an internal power group of $liberty" }
+write_text [file join $out_dir [file rootname [file tail $liberty]]_signoff.lib] [join $kept "\n"]
+
+# ------------------------------------------------------------------------------
 # LEF
 # ------------------------------------------------------------------------------
 
@@ -80,4 +106,4 @@ foreach line [split [read_text $lef] "\n"] {
 if {$inputs == 0} { fail "no input pin found in $lef" }
 write_text [file join $out_dir $macro.lef] [join $lines "\n"]
 
-puts "sram_views: [llength $dropped] pin transition limits ([lsort -unique $dropped] ns) dropped, $limited input groups held to 0.5 ns, $inputs input pins given a gate area of $gate_area um2"
+puts "sram_views: [llength $dropped] pin transition limits ([lsort -unique $dropped] ns) dropped, $limited input groups held to 0.5 ns, $groups internal power groups left out of the sign-off view, $inputs input pins given a gate area of $gate_area um2"
