@@ -51,15 +51,16 @@ APPROVED     := $(CELLS_DIR)/approved.txt
 DONT_USE     := $(CELLS_DIR)/dont_use.txt
 SRAM_LIB     := $(CELLS_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
 SRAM_LEF     := $(CELLS_DIR)/$(SRAM_NAME).lef
+SRAM_SIGNOFF := $(CELLS_DIR)/$(SRAM_NAME)_TT_1p8V_25C_signoff.lib
 
 $(APPROVED) $(DONT_USE) &: scripts/approved_cells.tcl $(SLOW_LIB) $(KIT_CELL_LEF)
 	tclsh scripts/approved_cells.tcl $(CELLS_DIR) -liberty $(SLOW_LIB) -lef $(KIT_CELL_LEF)
 
-$(SRAM_LIB) $(SRAM_LEF) &: scripts/sram_views.tcl
+$(SRAM_LIB) $(SRAM_LEF) $(SRAM_SIGNOFF) &: scripts/sram_views.tcl
 	tclsh scripts/sram_views.tcl $(CELLS_DIR)
 
 .PHONY: cells
-cells: $(APPROVED) $(DONT_USE) $(SRAM_LIB) $(SRAM_LEF)
+cells: $(APPROVED) $(DONT_USE) $(SRAM_LIB) $(SRAM_LEF) $(SRAM_SIGNOFF)
 
 # ------------------------------------------------------------------------------
 # Synthesis
