@@ -44,7 +44,7 @@ ci:
 # ------------------------------------------------------------------------------
 
 # Every stage from the RTL to the GDS and the hand-off views
-signoff-layout: synth place cts route eco finish views $(LAYOUT_DIR)/final.v
+signoff-layout: cells synth place cts route eco finish views $(LAYOUT_DIR)/final.v
 
 # The sign-off run first, then the project's own checks; any failure fails
 # SIGNOFF_ARGS passes options such as --record to the sign-off run.
