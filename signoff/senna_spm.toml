@@ -31,11 +31,15 @@ sdc  = ["constraints/shift.sdc"]
 # SRAM
 # ------------------------------------------------------------------------------
 
-# Run-time copy of the kit's LEF with a gate area on every input pin, written
-# by scripts/sram_views.tcl, so that antenna repair protects the macro inputs
+# Run-time copies of the kit's views, written by scripts/sram_views.tcl: the
+# LEF has a gate area on every input pin, so that antenna repair protects the
+# macro inputs, and the Liberty leaves out the view's per-edge internal power,
+# since the limits' 8 mW for each SRAM is the specification's estimate of the
+# whole macro
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/cells/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib  = "build/cells/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_signoff.lib"
 
 [[timing.macro_pin]]
 name   = ["g_lane*.u_lane.u_store.u_way*.u_macro/addr0*",
@@ -105,3 +109,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Power of the block's own cells on the sign-off workload, 12% below release
+# 1.0's 53.4 mW
+[[goal]]
+figure = "cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 47.0
