@@ -370,3 +370,70 @@ cell-breakdown: $(LAYOUT_DIR)/final.def
 	mv $(LAYOUT_REPORTS)/cell_breakdown.rst.part $(LAYOUT_REPORTS)/cell_breakdown.rst
 	cat $(LAYOUT_REPORTS)/cell_breakdown.rst
 
+# ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+# The sign-off power table of a finished run, classed by cell kind and by unit.
+# Nothing is rebuilt, and the script fails on any missing input.
+POWER_TABLE  ?= build/signoff/senna_spm/power/instances.tsv
+POWER_REPORT ?= $(LAYOUT_REPORTS)/power_breakdown.rst
+
+# Sign-off adds the specification's estimate for each SRAM on top of its table.
+SRAM_POWER_MW = 8
+
+# The kit's SRAM LEF has the same pins as the copy in CELLS_DIR and needs no
+# build step.
+POWER_LEFS      = $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
+                  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(LAYOUT_SRAM).lef
+# The flow's copy of the synthesized netlist is read, so that a layout folder
+# of another build is compared with its own synthesis.
+power_breakdown = python3 scripts/power_breakdown.py --layout $(1) --synthesis $(1)/results/1_2_yosys.v \
+                  --lef $(POWER_LEFS) --sram-estimate $(SRAM_POWER_MW)
+
+.PHONY: power-breakdown power-breakdown-selftest
+
+power-breakdown:
+	mkdir -p $(dir $(POWER_REPORT))
+	$(call power_breakdown,$(LAYOUT_DIR)) --table $(POWER_TABLE) $(if $(RUN_NAME),--run $(RUN_NAME)) \
+	  > $(POWER_REPORT).part || { rm -f $(POWER_REPORT).part; exit 1; }
+	mv $(POWER_REPORT).part $(POWER_REPORT)
+	cat $(POWER_REPORT)
+
+# $(1) case, $(2) table, $(3) layout folder, $(4) text that the failure must hold
+define power_case
+status=0; \
+$(call power_breakdown,$(3)) --table $(2) > $$work/$(1).log 2>&1 || status=$$?; \
+message=$$(grep -m1 '^power_breakdown: ' $$work/$(1).log); \
+if [ $$status -eq 0 ]; then echo "selftest: $(1) passed but must fail"; exit 1; fi; \
+case "$$message" in *"$(4)"*) ;; \
+  *) echo "selftest: $(1) failed for another reason: $$(tail -1 $$work/$(1).log)"; exit 1 ;; esac; \
+echo "selftest: $(1) fails: $$message";
+endef
+
+# Each broken copy of the table, and a layout folder without its ECO DEF, must
+# fail with its message before the real table passes. The copies go to a
+# temporary folder, so a finished run's folders are only read.
+power-breakdown-selftest:
+	@test -f $(POWER_TABLE) || { echo "selftest: no power table $(POWER_TABLE)"; exit 1; }; \
+	work=$$(mktemp -d); trap 'rm -rf $$work' EXIT; \
+	mkdir -p $$work/layout/results; \
+	for file in $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/final.v; do ln -s $$(realpath $$file) $$work/layout/; done; \
+	ln -s $$(realpath $(LAYOUT_DIR)/results/1_2_yosys.v) $$work/layout/results/; \
+	rm -f $$work/layout/eco.def; \
+	head -1 $(POWER_TABLE) > $$work/empty.tsv; \
+	sed '1s/\ttotal_w/\ttotal/' $(POWER_TABLE) > $$work/no_column.tsv; \
+	awk -F'\t' -v OFS='\t' 'NR == 1000 { NF = NF - 1 } { print }' $(POWER_TABLE) > $$work/short_row.tsv; \
+	awk -F'\t' -v OFS='\t' 'NR == 1000 { $$4 = "n/a" } { print }' $(POWER_TABLE) > $$work/not_number.tsv; \
+	awk -F'\t' -v OFS='\t' '!done && $$2 ~ /sdfxtp/ { $$1 = $$1 "_spare"; done = 1 } { print }' \
+	  $(POWER_TABLE) > $$work/unknown_instance.tsv; \
+	$(call power_case,missing_table,$$work/missing.tsv,$(LAYOUT_DIR),no power table) \
+	$(call power_case,empty_table,$$work/empty.tsv,$(LAYOUT_DIR),has no rows) \
+	$(call power_case,missing_column,$$work/no_column.tsv,$(LAYOUT_DIR),has no column total_w) \
+	$(call power_case,short_row,$$work/short_row.tsv,$(LAYOUT_DIR),line 1000: unparsed row) \
+	$(call power_case,not_a_number,$$work/not_number.tsv,$(LAYOUT_DIR),line 1000: unparsed row) \
+	$(call power_case,unknown_instance,$$work/unknown_instance.tsv,$(LAYOUT_DIR),not in the final netlist) \
+	$(call power_case,missing_def,$(POWER_TABLE),$$work/layout,no stage DEF) \
+	$(call power_breakdown,$(LAYOUT_DIR)) --table $(POWER_TABLE) > $$work/real.rst 2> $$work/real.log || \
+	  { echo "selftest: the real table fails: $$(tail -1 $$work/real.log)"; exit 1; }; \
+	echo "selftest: $(POWER_TABLE) passes: $$(grep -o -m1 'The rows add up to [0-9.]* mW' $$work/real.rst)"

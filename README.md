@@ -101,6 +101,7 @@ which also says which tool runs each step.
 | `make datasheet-figures` | Prints the integration notes' tables of pin loads, clock insertion and port times from the views, the read-back and the sign-off run |
 | `make checks` | The project's own checks on the final layout: scan shift, known outputs after reset, hold-buffer area, clock gating, floorplan, SRAM input slew |
 | `make cell-breakdown` | Added and resized cells by kind and stage, from synthesis to the final layout |
+| `make power-breakdown` | The sign-off power table of a run by cell kind and unit, with data-buffer power by stage, net length and source (`POWER_TABLE`, `LAYOUT_DIR`, `RUN_NAME`; `power-breakdown-selftest` shows it failing on broken tables) |
 | `make signoff` | Every stage from a clean checkout to GDS, then the sign-off run (`SIGNOFF_ARGS=--record` records it) and the project's own checks |
 
 `build/` should be a link to a folder outside the checkout.
