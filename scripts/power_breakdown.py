@@ -65,6 +65,7 @@ GATE = re.compile(r"^s?dlclkp$")
 MUX = re.compile(r"^mux\d\w*$")
 MUX_DATA_PIN = re.compile(r"^A\d$")
 HOLD_NAME = re.compile(r"^hold\d+$")
+ANTENNA_LOAD = re.compile(r"antload\d*")
 
 UNIT_NAMES = {
     "u_ring": "u_ring and resets",
@@ -563,7 +564,28 @@ def clock_network(netlist, masters):
     return network
 
 
-def kind_of(name, master, masters, network):
+# Clock cells that the tree builder named are counted by their stage, the
+# number of clock cells from the clock pin down to and including them.
+def clock_stages(netlist, masters, network):
+    stages = {}
+    for start in network:
+        path = []
+        name = start
+        while name in network and name not in stages and name not in path:
+            path.append(name)
+            inputs = [net for pin, net in netlist.pins[name].items()
+                      if masters[netlist.cells[name]].pins[pin]["direction"] != "OUTPUT"]
+            drivers = [netlist.driver.get(net, (None, None))[0] for net in inputs]
+            drivers = [driver for driver in drivers if driver in network]
+            name = drivers[0] if drivers else None
+        depth = stages.get(name, 0)
+        for name in reversed(path):
+            depth += 1
+            stages[name] = depth
+    return stages
+
+
+def kind_of(name, master, masters, network, stages):
     if masters[master].block:
         return SRAMS
     cell = family(master)
@@ -571,6 +593,8 @@ def kind_of(name, master, masters, network):
         for prefix, level in CLOCK_LEVELS:
             if re.fullmatch(prefix + r"_\d+", name):
                 return "clock tree, " + level
+        if name in network and name in stages and not ANTENNA_LOAD.match(name):
+            return f"clock tree, builder stage {stages[name]}"
         if name in network:
             return CLOCK_OTHER
         if HOLD_NAME.match(name):
@@ -825,15 +849,20 @@ def main():
 
     # Kinds
     network = clock_network(netlist, masters)
-    kinds = {name: kind_of(name, cell, masters, network) for name, (cell, _) in rows.items()}
-    by_kind = {kind: Power() for kind in KINDS}
+    stages = clock_stages(netlist, masters, network)
+    kinds = {name: kind_of(name, cell, masters, network, stages) for name, (cell, _) in rows.items()}
+    builder = sorted({kind for kind in kinds.values() if kind.startswith("clock tree, builder")},
+                     key=lambda kind: int(kind.split()[-1]))
+    power_groups = [(group, CLOCK_TREE + builder + [CLOCK_GATES, CLOCK_MUXES] if group == "clock" else members)
+                    for group, members in POWER_GROUPS]
+    by_kind = {kind: Power() for kind in KINDS + builder}
     by_kind[APART] = apart
     for name, (_, values) in rows.items():
         by_kind[kinds[name]].add(values)
     kind_sum = sum(power.total for power in by_kind.values())
     if abs(kind_sum - table_sum) > 1e-12 * max(1.0, len(rows)):
         fail(f"the kinds sum to {milliwatts(kind_sum)} mW, the table to {milliwatts(table_sum)} mW")
-    block = {group: sum(by_kind[kind].total for kind in members) for group, members in POWER_GROUPS}
+    block = {group: sum(by_kind[kind].total for kind in members) for group, members in power_groups}
     data_total = by_kind[DATA_BUFFERS].total
 
     # Units
@@ -903,8 +932,8 @@ def main():
     title = "Power breakdown" + (f", run {arguments.run}" if arguments.run else "")
     out = [title, "=" * len(title), ""]
     paragraph(out, f"The sign-off power table {arguments.table} holds {row_count:,} rows, which sum to "
-                   f"{milliwatts(table_sum)} mW. Its {sram.count} SRAMs carry only their view's own "
-                   f"figure ({milliwatts(sram.total / max(sram.count, 1))} mW each). Sign-off adds "
+                   f"{milliwatts(table_sum)} mW. Its {sram.count} SRAMs carry only what their Liberty view "
+                   f"gives ({milliwatts(sram.total / max(sram.count, 1))} mW each). Sign-off adds "
                    f"{arguments.sram_estimate:g} mW for each SRAM on top of the table, so its block power "
                    f"is {milliwatts(table_sum + sram.count * estimate)} mW and its macro power "
                    f"{milliwatts(sram.total + sram.count * estimate)} mW. Every figure below is in mW "
@@ -913,12 +942,13 @@ def main():
     # By kind
     section(out, "1. Power by kind")
     paragraph(out, "Clock cells are found by tracing back from the clock pins of the registers, clock "
-                   "gates and SRAMs, and the levels of the clock tree by the names that the clock tree "
-                   "stage gives. Every other buffer or inverter is a data buffer unless it is a hold "
+                   "gates and SRAMs. The levels of the own clock tree are known by the names that its "
+                   "script gives, and the tree builder's cells by their stage, counted in clock cells "
+                   "from the clock pin. Every other buffer or inverter is a data buffer unless it is a hold "
                    "buffer. The power of each kind is given below.")
     kind_rows = []
-    optional = (CLOCK_OTHER, CLOCK_MUXES, LATCHES)
-    for members in [[SRAMS]] + [group for _, group in POWER_GROUPS] + [[APART]]:
+    optional = tuple(CLOCK_TREE + builder) + (CLOCK_MUXES, LATCHES)
+    for members in [[SRAMS]] + [group for _, group in power_groups] + [[APART]]:
         for kind in members:
             power = by_kind[kind]
             if kind in optional and not power.count:
