@@ -339,12 +339,13 @@ proc mean_arrivals {pins} {
 }
 
 # Every cell that drives registers or an SRAM pin is measured by the mean
-# arrival of its loads at both corners, and the latest at each corner sets
-# its aim. Round by round, a pad buffer goes in front of the highest cell of
-# the tree below which every such cell is early by more than
-# CLOCK_TREE_PAD_MARGIN pad delays at each of CLOCK_TREE_BALANCE_CORNERS, so
-# that shared pads serve whole groups. The ring node behind the mux is left
-# out, because mode func disables the mux's clock input.
+# arrival of its loads at both corners, and the aim at each corner is the
+# arrival that CLOCK_TREE_BALANCE_QUANTILE of the clock pins reach. Round by
+# round, a pad buffer goes in front of the highest cell of the tree below
+# which every such cell is early by more than CLOCK_TREE_PAD_MARGIN pad
+# delays at each of CLOCK_TREE_BALANCE_CORNERS, so that shared pads serve
+# whole groups. The ring node behind the mux is left out, because mode func
+# disables the mux's clock input.
 proc is_tree_cell {inst} {
   return [regexp {__clk(buf|inv)_|__sdlclkp_} [[$inst getMaster] getName]]
 }
@@ -405,6 +406,28 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 955 "[llength $::clock_tree_locked] flip-flops held in place through the clock tree stage"
 
+# The aim at a corner is the arrival that the given share of the clock pins
+# reaches, each cell counting the pins that it drives. Branches later than
+# the aim stay late, and the rest are padded only up to it.
+proc balance_aim {inputs arrivals index} {
+  set pairs {}
+  set total 0
+  foreach input $inputs arrival $arrivals {
+    set count [llength [lindex $input 1]]
+    lappend pairs [list [lindex $arrival $index] $count]
+    incr total $count
+  }
+  set seen 0
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair arrival count
+    incr seen $count
+    if {$seen >= $::env(CLOCK_TREE_BALANCE_QUANTILE) * $total} {
+      break
+    }
+  }
+  return $arrival
+}
+
 global_connect
 set_propagated_clock [all_clocks]
 lassign $::env(CLOCK_TREE_PAD_DELAY) pad_slow pad_fast
@@ -424,8 +447,9 @@ for {set round 1} {$round <= $::env(CLOCK_TREE_BALANCE_ROUNDS)} {incr round} {
     lappend arrivals [list $slow $fast]
   }
   if {$aims eq {}} {
-    set aims [list [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 0}]] \
-                   [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 1}]]]
+    set aims [list [balance_aim $inputs $arrivals 0] [balance_aim $inputs $arrivals 1]]
+    utl::info FLW 956 [format "balance aims: slow %.3f ns, fast %.3f ns, at %s of the clock pins" \
+                         {*}$aims $::env(CLOCK_TREE_BALANCE_QUANTILE)]
   }
   lassign $aims aim_slow aim_fast
 

@@ -180,12 +180,16 @@ export CLOCK_TREE_MACRO_LEAD        = 0.1 0.04
 # Balance by pad buffers of about 0.2 ns at ss and 0.08 ns at ff, in up to 16
 # rounds, wherever a whole part of the tree is early by 0.75 pad delays or
 # more. Balanced at ss, the tree spread 0.2 ns at ff and took four times the
-# hold buffers, so it is balanced at ff, where hold is checked.
-export CLOCK_TREE_PAD_CELL          = sky130_fd_sc_hd__clkbuf_8
+# hold buffers, so it is balanced at ff, where hold is checked. The aim is
+# the median arrival: padded up to the latest branch (the window's compare
+# gate), every register had 3 to 9 pads and the 835 clkbuf_8 pads took
+# 5.2 mW (run S3). With clkbuf_4 pads and the median, 243 pads took 1.4 mW.
+export CLOCK_TREE_PAD_CELL          = sky130_fd_sc_hd__clkbuf_4
 export CLOCK_TREE_PAD_DELAY         = 0.2 0.08
 export CLOCK_TREE_PAD_MARGIN        = 0.75
 export CLOCK_TREE_BALANCE_ROUNDS    = 16
 export CLOCK_TREE_BALANCE_CORNERS   = fast
+export CLOCK_TREE_BALANCE_QUANTILE  = 0.5
 
 # The hooks time both modes. SDC_FILE is gone by then, so the files go under
 # names of their own.
