@@ -127,69 +127,28 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The tree builder buffers only the ring clock (CLOCK_TREE_OTHER_NETS) and
-# takes the approved clock cells alone. The options that only the router
-# takes come from the tools' include as CTS_TOOL_ARGS.
+# The tree builder builds both clocks from the placed layout, with the
+# approved clock cells alone, in leaf clusters of up to CLOCK_LEAF_SIZE clock
+# pins within CLOCK_LEAF_SPAN um, after flow/clock_builder.tcl has placed each
+# clock gate at its registers' centroid and held the flip-flops in place.
+# Leaves of 50 within 200 um reached 134.9 ps at the clock pins at tt, and
+# leaves of 60 within 160 to 200 um 161 to 179 ps against 150; leaves of 40
+# took up to 0.7 mW more (runs/clock_power.rst). The options that only the
+# router takes come from the tools' include as CTS_TOOL_ARGS.
+export CLOCK_LEAF_SIZE = 50
+export CLOCK_LEAF_SPAN = 200
 export CTS_ARGS = -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
                              sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 \
                              sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
-                  -root_buf sky130_fd_sc_hd__clkbuf_16 $(CTS_TOOL_ARGS)
+                  -root_buf sky130_fd_sc_hd__clkbuf_16 $(CTS_TOOL_ARGS) -sink_clustering_enable \
+                  -sink_clustering_size $(CLOCK_LEAF_SIZE) \
+                  -sink_clustering_max_diameter $(CLOCK_LEAF_SPAN)
 
 # Port delays follow the tree, so repair waits for the SDC to be read again
-# behind it, in the hook. The tree itself is built by the pre-hook.
+# behind it, in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT)/flow/clock_tree.tcl
+export PRE_CTS_TCL            = $(PROJECT)/flow/clock_builder.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/cts.tcl
-
-# Own tree from the placed layout. Free registers get a driver for each
-# 400 um square of their unit. Below each gate: a gate buffer for each group
-# of up to 3 middle inverters within 700 um, a middle inverter for up to 3
-# leaves within 400 um, and a leaf inverter for up to 32 registers within
-# 200 um (clkinv_8 up to 4 registers). Middle clkinv_16 took 7% more clock
-# power for no less delay, and clkinv_4 leaves gave 0.32 ns of slew at ss.
-# Leaves of 250 um (to run P-A) let a clkinv_16 drive 32 window registers
-# spread over 255 x 236 um, 152.5 ps at the clock pins at tt against 150.
-# The trunk gathers the gate-level cells in groups of (size, span) level by
-# level. Inverters above every gate and below it come in even numbers.
-export CLOCK_TREE_PORT              = clk
-export CLOCK_TREE_OTHER_NETS        = ring_clk
-export CLOCK_TREE_FREE_SQUARE       = 400
-export CLOCK_TREE_FREE_CELL         = sky130_fd_sc_hd__clkbuf_8
-export CLOCK_TREE_GATE_CELL         = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TREE_GATE_SIZE         = 3
-export CLOCK_TREE_GATE_SPAN         = 700
-export CLOCK_TREE_MIDDLE_CELL       = sky130_fd_sc_hd__clkinv_8
-export CLOCK_TREE_MIDDLE_SIZE       = 3
-export CLOCK_TREE_MIDDLE_SPAN       = 400
-export CLOCK_TREE_CLUSTER_SIZE      = 32
-export CLOCK_TREE_CLUSTER_SMALL     = 4
-export CLOCK_TREE_CLUSTER_SPAN      = 200
-export CLOCK_TREE_LEAF_CELLS        = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
-export CLOCK_TREE_NESTED_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TREE_TRUNK_CELL        = sky130_fd_sc_hd__clkinv_16
-export CLOCK_TREE_TRUNK_LEVELS      = 6 450 4 1000 4 2400 4 8000
-export CLOCK_TREE_ROOT_CELL         = sky130_fd_sc_hd__clkbuf_16
-
-# Each SRAM clock pin has a chain of three cells, the last a clkbuf_16 for
-# the 375 um of wire through the gap to a write clock pin. The pins are
-# balanced ahead of the registers, by 0.1 ns at ss and 0.04 ns at ff.
-export CLOCK_TREE_MACRO_CELLS       = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8 \
-                                      sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TREE_MACRO_LEAD        = 0.1 0.04
-
-# Balance by pad buffers of about 0.2 ns at ss and 0.08 ns at ff, in up to 16
-# rounds, wherever a whole part of the tree is early by 0.75 pad delays or
-# more. Balanced at ss, the tree spread 0.2 ns at ff and took four times the
-# hold buffers, so it is balanced at ff, where hold is checked. The aim is
-# the median arrival: padded up to the latest branch (the window's compare
-# gate), every register had 3 to 9 pads and the 835 clkbuf_8 pads took
-# 5.2 mW (run S3). With clkbuf_4 pads and the median, 243 pads took 1.4 mW.
-export CLOCK_TREE_PAD_CELL          = sky130_fd_sc_hd__clkbuf_4
-export CLOCK_TREE_PAD_DELAY         = 0.2 0.08
-export CLOCK_TREE_PAD_MARGIN        = 0.75
-export CLOCK_TREE_BALANCE_ROUNDS    = 16
-export CLOCK_TREE_BALANCE_CORNERS   = fast
-export CLOCK_TREE_BALANCE_QUANTILE  = 0.5
 
 # The hooks time both modes. SDC_FILE is gone by then, so the files go under
 # names of their own.

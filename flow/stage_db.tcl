@@ -34,22 +34,17 @@ foreach net [$block getNets] {
 }
 utl::info FLW 942 "$held synchronizer nets kept from repair"
 
-# The clock tree that flow/clock_tree.tcl builds is kept as built, since
-# repair would resize and remove its inverter pairs. The SRAM channel buffers
-# are kept too: in run S3 timing repair took out 83 of the 440, and the worst
-# SRAM input slew came to 0.493 ns against the own check's 0.5 ns.
-set kept 0
+# The SRAM channel buffers are kept from repair: in run S3 timing repair
+# took out 83 of the 440, and the worst SRAM input slew came to 0.493 ns
+# against the own check's 0.5 ns.
 set channels 0
 foreach inst [$block getInsts] {
-  if {[string match clock_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr kept
-  } elseif {[string match channel_buffer* [$inst getName]]} {
+  if {[string match channel_buffer* [$inst getName]]} {
     $inst setDoNotTouch 1
     incr channels
   }
 }
-utl::info FLW 947 "$kept clock tree cells and $channels SRAM channel buffers kept from repair"
+utl::info FLW 947 "$channels SRAM channel buffers kept from repair"
 
 # A net and an instance of one name stop netlist readers, so such a net takes
 # a suffix.
