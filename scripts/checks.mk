@@ -239,6 +239,24 @@ CHECK_SRAM_SLEW  = SLEW_DEF=$(1) SLEW_LEFS="$(LAYOUT_LEFS)" SLEW_LIBS="$(SLEW_LI
                    SLEW_MASTER=$(LAYOUT_SRAM) SLEW_LIMIT=$(SRAM_SLEW_LIMIT) \
                    $(OPENROAD_RUN) scripts/check_sram_slew.tcl
 
+# SRAM clock pin arrivals and slews against their lanes' flops, at ss and ff,
+# as a report for the run records
+FINAL_SPEF_FAST ?= $(basename $(FINAL_DEF))_fast.spef
+FAST_LIBS        = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                   $(CELLS_DIR)/$(LAYOUT_SRAM)_TT_1p8V_25C.lib
+SRAM_CLOCK_REPORT = REPORT_DEF=$(FINAL_DEF) REPORT_LEFS="$(LAYOUT_LEFS)" REPORT_LIBS="$(1)" \
+                    REPORT_SPEF=$(2) REPORT_SDC=constraints/func.sdc REPORT_MASTER=$(LAYOUT_SRAM) \
+                    REPORT_CORNER=$(3) $(OPENROAD_RUN) scripts/sram_clock_report.tcl
+
+.PHONY: sram-clock-report
+sram-clock-report: $(FINAL_DEF)
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@$(call SRAM_CLOCK_REPORT,$(SLEW_LIBS),$(FINAL_SPEF_SLOW),slow) > $(LAYOUT_DIR)/reports/sram_clock_slow.log 2>&1 || \
+	  { tail -3 $(LAYOUT_DIR)/reports/sram_clock_slow.log; exit 1; }
+	@$(call SRAM_CLOCK_REPORT,$(FAST_LIBS),$(FINAL_SPEF_FAST),fast) > $(LAYOUT_DIR)/reports/sram_clock_fast.log 2>&1 || \
+	  { tail -3 $(LAYOUT_DIR)/reports/sram_clock_fast.log; exit 1; }
+	@grep -hE '^(Lane|[0-3] |sram-clock)' $(LAYOUT_DIR)/reports/sram_clock_slow.log $(LAYOUT_DIR)/reports/sram_clock_fast.log
+
 check-sram-slew: $(FINAL_DEF)
 	@$(call run_check,sram-slew,$(CHECKS_RUN)/sram_slew.log,$(call CHECK_SRAM_SLEW,$(FINAL_DEF)))
 
