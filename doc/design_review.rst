@@ -174,3 +174,45 @@ C16    minor     The north gap carries the clock and ring     ``ring_clk`` gets 
 C17    minor     No clock power figure is given               Clock power at ss with the timer's default      Run C6
                                                               activity (16.2 mW against 15.2 mW)
 =====  ========  ===========================================  ==============================================  ==========================================
+
+5 Clock plan for power
+======================
+
+The revised clock plan for release 1.1 (Senna-SPM specification, section
+5.4), which replaces the own tree by the tree builder to cut the block's own
+power, was read against the requirements before the release's tree was
+built. Its findings are listed below. Runs E1 to E15 are those of
+runs/clock_power.rst.
+
+=====  ========  ===========================================  ==============================================  ==========================================
+ID     Severity  Finding                                      Resolution                                      Covered by
+=====  ========  ===========================================  ==============================================  ==========================================
+K1     serious   Leaves of 60 clock pins within 200 um load   Confirmed: run E7 reached 160.9 ps at tt (586   Sign-off clocks item in runs E7 to E15
+                 a clkinv_16 with about 330 fF, over 150 ps   pins over), E9 and E11 178.7 and 165.9 ps.
+                 at tt                                        Leaves are now of 50 pins within 200 um,
+                                                              134.9 ps at tt in run E14
+K2     serious   The chosen tree was not measured, and both   The chosen tree was built, routed and signed    runs/clock_power.rst; the release run
+                 measured builder trees missed 47.0 mW        off on the release flow with the channel
+                                                              buffers kept (run E14, 46.39 mW)
+K3     moderate  The text disagreed with its table (the       Corrected, and the table gives clock-pin slew,  Section 5.4 of the specification
+                 saving, the skew, the latency)               skew, port skew and hold buffers
+K4     minor     The input-capacitance argument does not      Removed. The saving is given by kind from the   runs/power/
+                 hold: clkinv_16 and clkbuf_16 cost about     power breakdowns
+                 the same energy a cycle
+K5     moderate  SRAM clock pins are not measured against     Measured by ``make sram-clock-report`` at ss    runs/clock_power.rst; no failing check
+                 their lanes' flops, and the own tree's       and ff on the release layout. The report does
+                 driver chains are dropped                    not fail a run, which is listed as open
+K6     moderate  The unit table is stale (output registers    The x ranges were taken again from run S3's     Section 5.4 of the specification
+                 now at the east edge)                        placed layout, and the text says where the
+                                                              port registers stand
+K7     moderate  Little of the structure is found by query,   The gates are placed by query at their          flow/clock_builder.tcl; the tree
+                 ``-repair_clock_nets`` is dropped, and the   registers' centroid and the flops held; the     builder's log line
+                 own tree stays as an unused alternative      builder reports that ``-repair_clock_nets``
+                                                              changes nothing here; the own tree left the
+                                                              flow (release 1.0, commit 76420af, keeps it)
+K8     minor     The aim of 8 stages and 3 ns sat among the   Moved out of the table. The measured latency    Section 5.4 of the specification
+                 limits, and the derate cost is not stated    and the derate cost are stated
+K9     minor     The cell-power goal stands only in the       Not changed: the locked limits are kept         signoff/senna_spm.toml
+                 project's configuration, not in the locked   outside the project. The goal is checked by
+                 limits                                       the goals group of every sign-off run
+=====  ========  ===========================================  ==============================================  ==========================================

@@ -345,8 +345,8 @@ floorplan. The buffer stands under the SRAM's corner at the mouth of the gap
 on the pin's side, or in the end rows beside an end column, held there by a
 placement region. The gap that the north ports come down counts 250 um
 longer, so a channel net leaves by it only when it is that much nearer.
-Timing repair after the clock tree may remove a buffer whose net meets its
-limits without it.
+Every stage keeps these buffers from timing repair, so that the SRAM input
+slew margin is the designed one.
 
 5.3 Routing and power
 ---------------------
@@ -354,17 +354,25 @@ limits without it.
 Signals route on met1 to met4. The grid has met1 rails, met4 straps over the
 street, and met5 straps over the whole core, which join the SRAM rings and
 carry the block's supply pins for the chip's straps. Static IR drop must stay
-under 3% per rail, with 8 mW assumed for each SRAM because the macros have no
-power model.
+under 3% per rail, with 8 mW assumed for each SRAM, the estimate of the
+whole macro. The kit's SRAM view charges a fixed energy on every clock edge
+of each port, which the sign-off's copy of the view leaves out so that the
+8 mW is not counted twice (runs/sram_power.rst).
 
 5.4 Clock tree
 --------------
 
-The clock tree is built by the project's own script from the placed layout.
-Each clock gate is placed at the centroid of the registers that it drives,
-and the tree is then built from the registers upwards, so that every register
-is reached through the same kinds of stages. The tree builder of the flow
-buffers only ``ring_clk`` up to the clock mux. The units that the tree
+The clock tree of ``clk`` is built by the flow's tree builder from the placed
+layout, after a script (flow/clock_builder.tcl) has placed each clock gate at
+the centroid of the clock pins that it drives and held every flip-flop where
+the scan chains were stitched. The builder clusters the registers below each
+gate, and the free registers, into leaves of up to 50 clock pins within
+200 um, buffers them with the approved clock cells (drive 4 to 16), and
+balances the gated branches, the free branches and the SRAM clock pins
+against each other. It builds ``ring_clk`` up to the clock mux as well. Skew
+that the builder leaves is absorbed by the hold repair behind the tree rather
+than by pad buffers, because a clkbuf_8 pad costs about 6.3 uW on the
+sign-off workload and a hold buffer about 0.2 uW. The units that the tree
 serves are listed below, as a query of the placed layout gives them. The
 registers on ``clk`` are 11,052 and those on ``ring_clk`` 90, which makes
 the 11,142 flops of the netlist.
@@ -372,116 +380,99 @@ the 11,142 flops of the netlist.
 ================  =====  ===========  ==========  =========  ============
 Unit              Gates  Gated flops  Free flops  SRAM pins  x range, um
 ================  =====  ===========  ==========  =========  ============
-Lane 0            27     1,169        29          4          262 to 1710
-Lane 1            27     1,169        29          4          770 to 1716
-Lane 2            27     1,169        29          4          1545 to 2553
-Lane 3            27     1,169        29          4          2029 to 3218
-Track window      36     4,673        188                    1035 to 3559
-Output stage      5      384          11                     1475 to 3580
-Counters          6      960          15                     1712 to 2109
-Ring node, clk                        27                     1711 to 2175
+Lane 0            27     1,169        29          4          222 to 2262
+Lane 1            27     1,169        29          4          934 to 1904
+Lane 2            27     1,169        29          4          1427 to 2594
+Lane 3            27     1,169        29          4          1907 to 3415
+Track window      36     4,673        188                    527 to 3586
+Output stage      5      384          11                     3617 to 3637
+Counters          6      960          15                     937 to 2262
+Ring node, clk                        27                     1505 to 2041
 Ring node,        1      20           70                     1712 to 1948
 ``ring_clk``
-Core reset                            2                      1012 to 1021
+Core reset                            2                      1893 to 1899
 ================  =====  ===========  ==========  =========  ============
 
-The lane and window rows include their input register gates. The placed
-layout keeps the input registers of lanes 1 to 3 and the point output
-registers beside their lanes rather than at the ends of the street, and the
-lanes overlap in x. The tree takes every gate where its registers lie, so
-these positions cost no extra stages.
+The x ranges are those of the flops and SRAMs in run S3's placed layout.
+The lane and window rows include their input register gates. The input
+registers stay beside their lanes, the output registers stand in the bands
+at the east edge, about 1.8 mm east of the clock pin, and the lanes overlap
+in x.
 
-The stages from the pin to a register are listed below. Every register has
-the same stages, apart from the pad buffers that balance it. The cells are
-all from the approved clock cells, and the inverters come in even numbers
-above and below every gate, so each gate and register sees the clock
-upright.
+The tree must meet the limits below at sign-off, on the routed and
+extracted layout.
 
-=======================  ====================  ================================
-Stage                    Cell                  Placement and load
-=======================  ====================  ================================
-Root                     clkbuf_16             north edge of the street, below
-                                               the pin
-Trunk, 4 levels          clkinv_16             centroid of up to 6, 4, 4 and 4
-                                               loads within 450, 1000, 2400
-                                               and 8000 um
-Gate or free driver      sdlclkp_4, clkbuf_8   centroid of its registers
-Gate buffer              clkbuf_16             beside the gate, up to 3
-                                               middle inverters within 700 um
-Middle                   clkinv_8              up to 3 leaves within 400 um
-Leaf                     clkinv_8, clkinv_16   up to 32 registers within
-                                               200 um
-=======================  ====================  ================================
+==================================  =========================================
+Item                                Limit
+==================================  =========================================
+Clock-pin slew                      150 ps at typical
+Port registers from the mean        sign-off's port skew window
+arrival
+Hold buffers                        under 8% of the cell area
+Setup and hold                      met in both modes at every corner
+==================================  =========================================
 
-A gate with a single middle inverter drives it without a gate buffer. The
-free flops (valid flags, drop marks, handshake and reset flops) are grouped
-by unit in 400 um squares, each under a clkbuf_8 that stands in for a gate.
-Each SRAM clock pin is driven by a chain of clkinv_8, clkinv_8 and clkbuf_16
-at the street edge straight in from the pin. ``clk1`` (read port) lies on
-the street edge at the column's east end. ``clk0`` (write port) lies on the
-column's west side, 375 um into the gap, and the clkbuf_16 drives that wire
-alone. Column 0's ``clk0`` faces the west end rows instead of a gap.
+The aim of about 8 stages and 3 ns at ss stands, and is not met (below). The
+SRAM clock pins have no limit of their own beyond the 0.5 ns input slew of
+section 5.2. ``make sram-clock-report`` gives their arrival against their
+lanes' flops at ss and ff.
 
-The tree is balanced after it is built. Every cell that drives registers or
-an SRAM pin is measured by the mean arrival of its loads, and a pad buffer
-(clkbuf_8, about 0.08 ns at ff) goes in front of the highest cell below which
-every load is early, round by round. The balance is made at the fast corner,
-where hold is checked, with the SRAM pins held 0.04 ns ahead of the
-registers. Balanced at the slow corner instead, the tree spread 0.2 ns at ff
-and needed more than four times the hold buffers. Timing repair would resize
-and remove cells that a script placed, so they are marked dont-touch. The
-flip-flops stay where the scan chains were stitched: they are held in place
-from the first balance round to the end of the repair behind the tree, and
-the tree's cells, the gates and the repair's buffers are legalized round
-them. Leaves of up to 250 um let one window leaf reach 152.5 ps of clock-pin
-slew at tt (run P-A), and a legalization that moved registers let two
-chains step back west (run S2).
+The own tree of release 1.0 (run S3) took 18.2 mW of the block's 53.4 mW on
+the sign-off workload, by level as listed below (runs/power/s3.rst).
 
-The figures of the tree on the frozen outline are listed below, against the
-stock tree builder on the same placed layout, after the timing repair that
-follows the tree (runs C1 and C6 of the run record of the own clock tree).
-Arrivals are the mean of early and late arrival, and the spread is that of
-all registers.
-The figures rest on estimated wires, the typical-only SRAM model and the
-timer's default switching activity for power.
+=======================  =====  ======  ======================================
+Level                    Cells  mW      Cause
+=======================  =====  ======  ======================================
+Balance pads, clkbuf_8   835    5.24    every register padded by 3 to 9 pads
+                                        up to the latest branch, the window's
+                                        compare gate
+Leaves, clkinv_16 and 8  927    4.80    12 registers a leaf on average
+Middles, clkinv_8        465    3.18    star wires of up to 400 um to 2 leaves
+Trunk, gate buffers,     326    4.96    4 trunk levels, a clkbuf_16 beside
+root, SRAM chains, free                 each gate, 3 cells to each SRAM pin
+drivers
+=======================  =====  ======  ======================================
 
-===================================  ==============  ==============
-Item                                 Stock tree      Own tree
-===================================  ==============  ==============
-Cells from pin to register           11 to 13        10 to 15
-Mean arrival, ss / ff, ns            3.99 / 1.59     3.94 / 1.56
-Spread of registers, ss / ff, ns     0.19 / 0.10     0.30 / 0.10
-Clock buffers and inverters          1,916           1,902
-Clock power at ss, mW                14.6            15.7
-Port registers from the mean, ns     0.10            0.15
-Clock-pin slew at typical, ns        0.128           0.133
-===================================  ==============  ==============
+A pad costs about 6.3 uW and a hold buffer about 0.18 uW, so skew that setup
+allows is cheaper absorbed by hold repair than removed by pads. Trees were
+built on release 1.0's placed layout, routed, extracted and run through the
+sign-off groups power, slack, clocks and electrical. The main ones are listed
+below (runs/clock_power.rst, which lists all fifteen). Cell power is clock,
+sequential and combinational power, and slew is the worst clock pin at tt.
 
-The aim of about 8 levels and 3 ns was not reached. At ss each stage costs
-0.3 to 0.5 ns, the pin reaches the root through 460 um of gap wire (0.38
-ns), and the registers of one window slot spread over 900 um, so a register
-lies 8 or 9 stages and about 3.6 ns from the pin before balancing. The
-pads then bring the earliest branches up to the latest. The common part of
-two branches ends at the first trunk inverter, about 1.4 ns from the pin at
-ss, so the 5% derates cost about 0.25 ns of setup on paths between branches.
+==============================  ========  =========  =====  ======  =====  =====  =====
+Tree                            Cell, mW  Clock, mW  Slew,  Setup   Skew,  Port   Hold
+                                                     ps     ss, ns  ns     skew   bufs
+==============================  ========  =========  =====  ======  =====  =====  =====
+Own, release 1.0 (run S3)       53.40     18.85      116.3  +1.180  0.59   0.26   2,946
+Own, median aim, clkbuf_4       49.92     15.62      116.1  +1.963  0.87   0.31   2,130
+pads (E1)
+Builder, stock settings (E3)    48.35     13.11      115.0  +1.900  0.44   0.18   3,415
+Builder, leaves of 40 in        47.03     12.27      134.4  +1.345  0.55   0.33   2,524
+150 um (E8)
+Builder, leaves of 60 in        46.08     11.38      160.9  +1.228  0.47   0.28   3,845
+200 um (E7)
+Builder, leaves of 50 in        46.39     11.53      134.9  +1.327  0.51   0.27   3,308
+200 um (E14)
+==============================  ========  =========  =====  ======  =====  =====  =====
 
-The own tree is the block's tree. On the same placed layout as the stock
-builder's it needs 35% fewer hold buffers and keeps every clock pin under
-150 ps at typical, but it spreads wider (0.45 against 0.35 ns at ss after
-global routing), leaves 0.33 ns less setup slack and takes 7% more clock
-power (run record of the own clock tree, runs C1 and C6). The stock builder
-stays the fallback, with the flow's PRE_CTS_TCL set back to the stage
-setup.
+The builder's tree with leaves of 50 within 200 um (run E14) takes 3.5 mW
+less than the best form of the own tree, in fewer cells (1,823 against
+1,961) and mostly in its leaves and upper levels, while its 1,178 extra hold
+buffers cost about 0.2 mW. Leaves of 60 broke the clock-pin slew limit. The
+block therefore takes the builder's tree of run E14. Its registers lie 12 to
+15 clock cells and 4.35 ns (mean at ss) from the pin, so the aim of 8 stages
+and 3 ns is missed. The own tree with the median aim came nearest (8 to 12
+cells, 3.65 ns). The tree first branches below its second cell, so
+most of each path's 4.35 ns is not common, and the 5% derates cost up to
+about 0.4 ns of setup on paths between branches. The own tree left the flow with this choice, and
+release 1.0 (commit 76420af) keeps it.
 
 ``ring_clk`` (50 ns) enters at the north gap beside ``clk`` and reaches only
-the ring node, through the clock mux ``u_ring_clock_mux``. The mux is placed
-beside the ring node's registers and is fed from the trunk like a gate.
-Below it the ring node has a gate buffer, middle inverters and leaves like a
-gate, and the staging bank gate stands at the level of a middle inverter
-with leaf buffers below it. In mode func the ``clk`` input of the mux is
-disabled, so the ring node is its own domain and is left out of the balance.
-In mode shift its registers lie 0.25 ns ahead of the mean of ``clk`` at ss,
-and the flow's hold repair covers mode shift.
+the ring node, through the clock mux ``u_ring_clock_mux``, which the builder
+feeds from the ``clk`` tree like a gate. In mode func the ``clk`` input of
+the mux is disabled, so the ring node is its own domain. In mode shift the
+flow's hold repair covers the ring node with the rest.
 
 6 Budgets
 =========

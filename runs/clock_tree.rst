@@ -154,3 +154,11 @@ from the pin to a register counted through every buffer, inverter, gate and
 the mux (11 to 15 in run S1 counted alike). The timing models give its
 insertion delay from a sharp edge at the pin as 3.43 to 4.21 ns at ss and
 1.32 to 1.56 ns at ff.
+
+For release 1.1 the tree was rebuilt for power, and the own tree and the
+tree builder were compared on release 1.0's placed layout with routed and
+extracted figures (runs/clock_power.rst). The builder's tree, with the clock
+gates placed at their registers' centroid and leaves of up to 50 clock pins
+within 200 um, took 3.5 mW less cell power than the own tree in its best
+form, so the flow builds the clock with the builder from commit ffd9c23 on.
+This closes the choice that this record left open.
