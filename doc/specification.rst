@@ -465,8 +465,8 @@ block therefore takes the builder's tree of run E14. Its registers lie 12 to
 and 3 ns is missed. The own tree with the median aim came nearest (8 to 12
 cells, 3.65 ns). The tree first branches below its second cell, so
 most of each path's 4.35 ns is not common, and the 5% derates cost up to
-about 0.4 ns of setup on paths between branches. The own tree left the flow with this choice, and
-release 1.0 (commit 76420af) keeps it.
+about 0.4 ns of setup on paths between branches. The own tree left the flow
+with this choice, and release 1.0 (commit 76420af) keeps it.
 
 ``ring_clk`` (50 ns) enters at the north gap beside ``clk`` and reaches only
 the ring node, through the clock mux ``u_ring_clock_mux``, which the builder

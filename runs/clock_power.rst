@@ -70,7 +70,32 @@ against E14 and E15), so a run's figure was taken as it stands, and the
 chosen tree keeps 0.6 mW to the goal.
 
 Studies at the clock tree stage only, judged by the timer's power at ff with
-its default activity, were not routed. Repair for power after the tree
+its default activity, were not routed. They are listed below, with the
+clock power against that of run D1, the own tree of release 1.0.
+
+=====  ==============================================  ===========
+Run    Tree                                            Clock power
+=====  ==============================================  ===========
+D1     own, aim at the latest branch (run S3's tree)   100%
+D2     own, aim at 90%                                 97%
+D3     own, aim at 75%                                 93%
+D4     own, aim at 90%, clkbuf_4 pads                  90%
+D5     own, aim at 75%, clkbuf_4 pads                  89%
+D6     D5 and repair for power after the tree          89%
+D7     builder, flops held                             78%
+D8     builder, inverters only                         89%
+D9     builder, no clkbuf_16 below the root            84%
+D10    builder, leaves of 30 within 100 um             79%
+D11    builder, leaves of 20 within 60 um              87%
+D12    builder, a longer buffer distance               80%
+D13    builder given the clock nets to build           not kept
+D14    own, clkinv_8 leaves up to 16 registers         83%
+D15    builder, leaves of 60 within 200 um             stopped
+D16    E4 with flops at drive 1                        stopped
+=====  ==============================================  ===========
+
+Run D15 stopped when the disk was full and was run again as E7, and run D16
+was stopped as a repeat of E6's change on the builder's tree. Repair for power after the tree
 (``repair_timing -recover_power``) saved 0.7% of combinational power and
 took 0.8 ns of setup slack, so it was dropped. The builder with inverters
 alone, or without clkbuf_16 below the root, took 13% and 8% more clock power

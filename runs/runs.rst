@@ -52,6 +52,56 @@ P-A3   76420af   routed, sign-off     +1.180    0      +0.064    0           cle
 S3     76420af   routed, sign-off     +1.180    0      +0.064    0           clean  546,829      runs/signoff_s3.rst
                  SIGNOFF PASS,
                  --release PASS
+E1     35415a6+  routed, sign-off     +1.963    0      +0.088    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E2     35415a6+  routed, sign-off     +2.158    0      +0.078    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E3     35415a6+  routed, sign-off     +1.900    0      +0.081    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E4     35415a6+  routed, sign-off     +1.499    0      +0.078    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E5     35415a6+  routed, sign-off     +1.265    0      +0.086    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E6     35415a6+  routed, sign-off     +1.574    0      +0.093    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E7     35415a6+  routed, sign-off     +1.228    0      +0.088    0           n/a    not taken    runs/clock_power.rst
+                 groups (clock slew
+                 FAIL)
+E8     35415a6+  routed, sign-off     +1.345    0      +0.095    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E9     35415a6+  routed, sign-off     +2.481    0      +0.089    0           n/a    not taken    runs/clock_power.rst
+                 groups (clock slew
+                 FAIL)
+E10    35415a6+  routed, sign-off     +1.951    0      +0.094    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E11    35415a6+  routed, sign-off     +2.258    0      +0.090    0           n/a    not taken    runs/clock_power.rst
+                 groups (clock slew
+                 FAIL)
+E12    35415a6+  routed, sign-off     +2.175    0      +0.081    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E13    35415a6+  routed, sign-off     +1.287    0      +0.089    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E14    35415a6+  routed, sign-off     +1.327    0      +0.090    0           n/a    not taken    runs/clock_power.rst
+                 groups
+E15    35415a6+  routed, sign-off     +1.280    0      +0.087    0           n/a    not taken    runs/clock_power.rst
+                 groups
+D1     35415a6+  clock tree stage     +0.523    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D2     35415a6+  clock tree stage     +1.315    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D3     35415a6+  clock tree stage     +1.257    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D4     35415a6+  clock tree stage     +0.982    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D5     35415a6+  clock tree stage     +1.267    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D6     35415a6+  clock tree stage     +0.457    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D7     35415a6+  clock tree stage     +0.600    0      +0.070    n/a         n/a    not taken    runs/clock_power.rst
+D8     35415a6+  clock tree stage     +0.514    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D9     35415a6+  clock tree stage     +0.749    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D10    35415a6+  clock tree stage     +0.234    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D11    35415a6+  clock tree stage     +0.417    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D12    35415a6+  clock tree stage     +0.134    0      +0.066    n/a         n/a    not taken    runs/clock_power.rst
+D13    35415a6+  clock tree stage     not kept  n/a    n/a       n/a         n/a    not taken    runs/clock_power.rst
+D14    35415a6+  clock tree stage     +0.952    0      +0.100    n/a         n/a    not taken    runs/clock_power.rst
+D15    35415a6+  clock tree stage     stopped   n/a    n/a       n/a         n/a    not taken    runs/clock_power.rst
+D16    35415a6+  routing (stopped)    stopped   n/a    n/a       n/a         n/a    not taken    runs/clock_power.rst
+S3V    76420af+  sign-off groups      +1.180    0      +0.064    n/a         n/a    not taken    runs/sram_power.rst
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of
@@ -63,4 +113,11 @@ in that mode. Runs C2 to C5 were not kept because of their hold buffers or
 clock slew. In runs P-A and P-B "edges" counts the global route edges over
 the adjusted capacity at placement, each with free tracks left; their DRC is
 the router's own. A commit marked + is the commit with the working tree's changes
-of that time on it, which later commits hold.
+of that time on it, which later commits hold. Runs E1 to E15 start from the
+placed layout of run S3 and ran the sign-off groups power, slack, clocks and
+electrical only, so their DRC was not judged. Runs D1 to D16 stopped at the
+clock tree stage, with the flow's own slack on estimated wires, and are
+described in runs/clock_power.rst (D13 added 10,169 hold buffers, D15
+stopped when the disk was full, and D16 was stopped as a repeat). Run S3V is the
+sign-off groups power, ir, macros and slack on run S3's database with the
+SRAM view without internal power.
