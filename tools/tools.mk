@@ -208,7 +208,13 @@ equiv-place: $(LAYOUT_DIR)/placed.v
 
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it, and a
 # limit under 0.3 ns only deepened the tree (5.5 ns of latency at 0.2 against
-# 4.4). Clock gates and the ring clock mux keep their single instances.
+# 4.4). Clock gates and the ring clock mux keep their single instances. It
+# builds both clocks, and reports the stock options for clustering and
+# clock-net repair as doing nothing:
+#   [INFO LPN-0012] clock_tree_synthesis -repair_clock_nets changes nothing. Always so:
+#     long clock wires, as from a far port, are buffered while the tree is built.
+#   [INFO LPN-0012] clock_tree_synthesis -sink_clustering_enable changes nothing. Always
+#     so: sinks are grouped into clusters under their drivers.
 export CTS_TOOL_ARGS   := -max_skew 0.3 -no_gate_clones
 
 # Settings that the layout hooks source at every stage
