@@ -12,8 +12,8 @@ and ring on the north edge. The behaviour at the ports is stated in the
 Senna-SPM interface document, and the structure in the Senna-SPM
 specification.
 
-The block is signed off: the whole sign-off run S3 (``make signoff`` from a
-clean checkout of commit 76420af) ended in ``SIGNOFF PASS``. Every figure
+The block is signed off: the whole sign-off run S4 (``make signoff`` from a
+clean checkout of commit 35850c3, release 1.1) ended in ``SIGNOFF PASS``. Every figure
 below comes from that run, its views (``make views``) and their read-back
 (``make views-readback``), unless it names another. The tables of pin loads,
 clock insertion and port times are printed by ``make datasheet-figures``
@@ -163,19 +163,19 @@ block's own wire adds, and the output load limits the driver's capacitance
 limit less the pin's own wire. The budgets assume a driver as strong as
 sky130_fd_sc_hd__buf_4 on every input.
 
-==============================  ===================  ==============================
-Pins                            Capacitance, fF      Limit
-==============================  ===================  ==============================
-``ptK_in_*``                    12 to 210            1.21 ns slew at the pin
-``cand_in_*``                   18 to 129            1.37 ns slew at the pin
-``scan_*``, ``rst_n``           6 to 72              1.44 ns slew at the pin
-``ring_in_data``                49 to 100            1.43 ns slew at the pin
-``ring_rst_n``                  87                   1.43 ns slew at the pin
-``ptK_out_*``                   9 to 15 (own wire)   at most 66 fF of load
-``cand_out_*``                  10 to 15 (own wire)  at most 67 fF of load
-``scan_out``                    9 to 109 (own wire)  at most 71 fF of load
-``ring_out_data``               53 to 125 (own wire) at most 226 fF of load
-==============================  ===================  ==============================
+==============================  =====================  ==============================
+Pins                            Capacitance, fF        Limit
+==============================  =====================  ==============================
+``ptK_in_*``                    12 to 207              1.21 ns slew at the pin
+``cand_in_*``                   17 to 124              1.35 ns slew at the pin
+``scan_*``, ``rst_n``           6 to 65                1.46 ns slew at the pin
+``ring_in_data``                58 to 107              1.42 ns slew at the pin
+``ring_rst_n``                  85                     1.41 ns slew at the pin
+``ptK_out_*``                   9 to 14 (own wire)     at most 67 fF of load
+``cand_out_*``                  10 to 15 (own wire)    at most 66 fF of load
+``scan_out``                    40 to 159 (own wire)   at most 151 fF of load
+``ring_out_data``               50 to 132 (own wire)   at most 119 fF of load
+==============================  =====================  ==============================
 
 4 Power
 =======
@@ -221,21 +221,23 @@ heights, and the chip's straps must then follow the moved ones.
 4.3 Power and IR drop
 ---------------------
 
-The block took 150.7 mW on the sustained workload at the typical corner in
-run S3, 18.8 mW of it in the clock tree and 97 mW in the SRAMs. The static
-IR drop of that run was 0.059% (1.06 mV) on the worse rail. Both rest on the
-assumptions below.
+The block took 110.6 mW on the sustained workload at the typical corner in
+run S4: 46.4 mW in its own cells (11.5 mW of it in the clock tree) and
+64.2 mW in the SRAMs. The static IR drop of that run was 0.039% (0.70 mV) on
+the worse rail. Both rest on the assumptions below.
 
 ==================================  ==============================================
 Assumption                          Reason
 ==================================  ==============================================
-8 mW for each SRAM                  the macros have no power model
+8 mW for each SRAM                  the specification's estimate of the whole
+                                    macro, which replaces the kit view's
+                                    per-edge figure
 Fed at every met5 pin               as the chip's straps will feed it
 Activity of the sustained workload  four points and one candidate in every cycle
 ==================================  ==============================================
 
 The chip's own drop at the block's pins adds to the block's, and the two
-together must stay under 3% per rail. With the block's share of run S3, the
+together must stay under 3% per rail. With the block's share of run S4, the
 chip may drop up to 2.9% at the block's pins, provided every met5 strap is
 fed.
 
@@ -250,7 +252,7 @@ block, built from the approved clock cells.
 The insertion delay of the trees is listed below in two forms. The model
 column gives the clock tree arcs of the timing models, from a sharp edge at
 the clock pin without derates, which is what the chip's tools read. The
-sign-off columns give the arrival at the register clock pins in run S3,
+sign-off columns give the arrival at the register clock pins in run S4,
 with sky130_fd_sc_hd__buf_4 driving the clock pin and the 5% derates, and the
 spread over all registers of the clock.
 
@@ -258,23 +260,26 @@ spread over all registers of the clock.
 Clock     Corner  Model, ns       Sign-off min / mean /    Spread, ns
                                   max, ns
 ========  ======  ==============  =======================  ==========
-clk       ss      3.43 to 4.21    4.13 / 4.44 / 4.72       0.59
-clk       ff      1.32 to 1.56    1.53 / 1.65 / 1.73       0.20
-ring_clk  ss      1.15 to 1.77    1.64 / 1.72 / 1.92       0.28
-ring_clk  ff      0.44 to 0.62    0.61 / 0.63 / 0.69       0.08
+clk       ss      3.56 to 4.17    4.07 / 4.35 / 4.58       0.51
+clk       ff      1.34 to 1.57    1.50 / 1.60 / 1.67       0.17
+ring_clk  ss      1.17 to 1.56    1.68 / 1.73 / 1.75       0.07
+ring_clk  ff      0.41 to 0.54    0.59 / 0.63 / 0.64       0.05
 ========  ======  ==============  =======================  ==========
 
-The registers on port paths lie within 0.26 ns of the mean arrival (port
-skew, worst corner), inside the 0.5 ns that sign-off allows. The tree is the
-block's own, built from the floorplan (Senna-SPM specification, section 5.4):
-11 to 17 cells from the pin to a register, counted through every buffer,
-inverter, gate and the mux (11 to 15 in run S1 counted alike), and 2,551
-clock cells in all.
+The registers on port paths lie within 0.27 ns of the mean arrival (port
+skew, worst corner), inside the 0.5 ns that sign-off allows. The tree is
+built by the flow's tree builder after the clock gates were placed at their
+registers (Senna-SPM specification, section 5.4): 12 to 15 cells from the
+pin to a register, counted through every buffer, inverter, gate and the mux,
+and 1,823 clock buffers and inverters in all. The SRAM clock pins arrive
+between 0.28 ns before and 0.19 ns after the mean of their lane's flops at
+ss (``make sram-clock-report``).
 
 The chip's tree should reach the block's ``clk`` pin earlier than the
 registers that talk to the block by the block's mean insertion delay, as the
-chip's timer finds it through the model with the chip's own driver (about 3.8 ns at
-ss and 1.4 ns at ff for a sharp edge). The port budgets of section 6.1 count
+chip's timer finds it through the model with the chip's own driver (the
+model's arcs run from 3.56 to 4.17 ns at ss and 1.34 to 1.57 ns at ff for a
+sharp edge). The port budgets of section 6.1 count
 from that mean arrival. OpenROAD's tree builder reads the insertion delay
 from the timing model, unless its option ``-no_insertion_delay`` is given.
 ``ring_clk`` needs no balancing against ``clk``, since every crossing is
@@ -340,20 +345,20 @@ outputs the earliest and latest arrival after that edge, with 20 fF of load.
 =====================  =================  =================  ==================  ==================
 Ports                  Setup ss, ns       Hold ss, ns        Setup ff, ns        Hold ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_in_*``           -2.69 to -0.11     1.68 to 3.33       -1.07 to -0.20      0.71 to 1.30
-``cand_in_*``          -2.60 to -0.24     2.60 to 3.25       -1.04 to -0.20      1.03 to 1.27
-``scan_in``            -2.31 to -0.87     1.75 to 2.98       -0.94 to -0.45      0.69 to 1.12
-``scan_en``            1.52               2.24               0.54                0.88
-``ring_in_data``       1.73 to 7.20       -0.05 to 0.58      0.46 to 1.98        0.09 to 0.27
+``ptK_in_*``           -2.68 to -0.04     1.91 to 3.32       -1.03 to -0.13      0.76 to 1.26
+``cand_in_*``          -2.59 to -0.15     2.62 to 3.22       -1.02 to -0.17      1.02 to 1.23
+``scan_in``            -2.34 to -1.05     1.93 to 3.01       -0.93 to -0.49      0.73 to 1.12
+``scan_en``            1.38               2.31               0.53                0.89
+``ring_in_data``       1.55 to 7.23       0.02 to 0.66       0.42 to 2.00        0.11 to 0.29
 =====================  =================  =================  ==================  ==================
 
 =====================  =================  =================  ==================  ==================
 Ports                  Earliest ss, ns    Latest ss, ns      Earliest ff, ns     Latest ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_out_*``          4.76               5.79               1.75                2.13
-``cand_out_*``         4.85               5.79               1.78                2.12
-``scan_out``           4.84               6.41               1.78                2.36
-``ring_out_data``      2.20               3.30               0.79                1.17
+``ptK_out_*``          4.99               6.07               1.79                2.16
+``cand_out_*``         4.93               5.96               1.78                2.15
+``scan_out``           4.93               6.48               1.79                2.33
+``ring_out_data``      2.30               3.37               0.81                1.18
 =====================  =================  =================  ==================  ==================
 
 6.3 Read-back
@@ -371,13 +376,13 @@ against the LEF, and that no obstruction covers a pin. The resets are left
 out of the timing comparison, since the block bounds them by a maximum delay
 that a Liberty arc cannot hold.
 
-The largest differences of run S3 are listed below.
+The largest differences of run S4 are listed below.
 
 ======  ==========  ==========  ==========  ==========
 Corner  Setup, ps   Hold, ps    Late, ps    Early, ps
 ======  ==========  ==========  ==========  ==========
-ss      -13.4       +12.9       +5.9        -5.9
-ff      -2.3        +3.8        -2.1        -2.0
+ss      -14.6       +14.9       +5.2        -7.6
+ff      -2.3        +4.0        +1.8        -1.8
 ======  ==========  ==========  ==========  ==========
 
 Every port time agrees within the tolerance at both corners, and the GDS
@@ -387,8 +392,8 @@ and whose slew axis steps coarsely, so the chip's times are interpolated or
 extrapolated. In run S1 the output registers stood beside the lanes and the
 window, up to 2.6 mm from their pins, and one output with 88 fF of its own
 wire read 21.4 ps early in the ss model, beyond the tolerance; with the
-registers at the east edge the outputs agree within 6 ps, and the inputs,
-whose registers stay beside their lanes, within 13.4 ps.
+registers at the east edge the outputs agree within 8 ps, and the inputs,
+whose registers stay beside their lanes, within 14.9 ps (run S4).
 
 7 Resets
 ========
@@ -537,9 +542,9 @@ The items below are open for this hand-off. None of them is a sign-off item.
 Item                                                    State
 ======================================================  ==================================================
 Clock tree aim                                          about 8 levels and 3 ns were the aim; the tree has
-                                                        11 to 17 cells and 4.44 ns at ss (4.02 ns in run
-                                                        S1, before the output registers moved to the
-                                                        east edge)
+                                                        12 to 15 cells and 4.35 ns at ss in run S4 (11 to
+                                                        17 cells and 4.44 ns with the own tree of release
+                                                        1.0)
 Mode shift in the timing model                          the models are of mode func only
 Reset arcs of the timing model                          not equivalent to the block's own reset bound
 LVS of the powered netlist against the GDS              not run on its own; sign-off's LVS passed on the
@@ -550,8 +555,12 @@ Input registers                                         beside their lanes, not 
                                                         the inputs carry up to 210 fF of the block's wire
 SRAM input slew                                         sign-off holds the SRAM inputs to the design-wide
                                                         1.5 ns; the own check ``sram-slew`` holds them to
-                                                        0.5 ns (0.493 ns worst in run S3, little left;
-                                                        timing repair took out 83 of the 440 SRAM
-                                                        channel buffers)
+                                                        0.5 ns (0.460 ns worst in run S4, with all 440
+                                                        channel buffers kept from repair)
+SRAM clock pins                                         reported against their lanes' flops by ``make
+                                                        sram-clock-report``, not judged by a check
+Long data crossings                                     the point and candidate data cross the street
+                                                        from the west pins to the east pins and carry most
+                                                        of the data-buffer power (runs/repair_buffers.rst)
 SRAM timing and power                                   estimates (section 10)
 ======================================================  ==================================================

@@ -330,10 +330,11 @@ The four columns take 4 x 683.1 + 3 x 80 = 2972.4 um, which leaves
 80 um apart for the side pins of both ports, and the end columns keep 40 um
 to the end rows. The output registers sit at the east end, in bands 40 um
 deep along the east edge, each beside the pins of 16 neighbouring outputs
-and within 200 um of its own pin (141 um at most in run S3). The input registers sit beside
-their lanes and the window (section 6.1). The lanes run along the SRAM edges, and
-the track window takes the middle of the street. The clock and ring pins
-enter through the north gap between columns 1 and 2, beside the ring node.
+and within 200 um of its own pin (141 um at most in runs S3 and S4). The
+input registers sit beside their lanes and the window (section 6.1). The
+lanes run along the SRAM edges, and the track window takes the middle of the
+street. The clock and ring pins enter through the north gap between columns
+1 and 2, beside the ring node.
 
 SRAM columns route cleanly with their top edges just above a 6.9 um global
 routing line, and their edges overflowed with the tops 2.5 um or more above
@@ -504,7 +505,7 @@ the budget (run F1): held at the west edge, lane 3's input registers lay
 0.32 ns (run P-B). An output has 13.333 - 6.0 - 0.4 = 6.9 ns from its
 register. The output registers sit at the east edge, so that an output's
 time depends on little of the block's own wire and the timing model holds it
-at the budgets' load (run S3: the outputs' model times within 5.9 ps of the
+at the budgets' load (run S4: the outputs' model times within 7.6 ps of the
 block's).
 
 6.2 Internal paths

@@ -102,6 +102,8 @@ D14    35415a6+  clock tree stage     +0.952    0      +0.100    n/a         n/a
 D15    35415a6+  clock tree stage     stopped   n/a    n/a       n/a         n/a    not taken    runs/clock_power.rst
 D16    35415a6+  routing (stopped)    stopped   n/a    n/a       n/a         n/a    not taken    runs/clock_power.rst
 S3V    76420af+  sign-off groups      +1.180    0      +0.064    n/a         n/a    not taken    runs/sram_power.rst
+S4     35850c3   routed, sign-off     +1.327    0      +0.090    0           clean  525,381      runs/signoff_s4.rst
+                 SIGNOFF PASS,
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of

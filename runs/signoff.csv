@@ -5,16 +5,17 @@ senna_spm,bench_point_latency_cycles,7
 senna_spm,bench_point_rate_mps,300
 senna_spm,bench_window_depth,32
 senna_spm,candidate_latency_over_depth,5
-senna_spm,cell_area_um2,546829
+senna_spm,cell_area_um2,525381
+senna_spm,cell_power_mw,46.3936
 senna_spm,core_area_um2,6.52106e+06
 senna_spm,die_area_um2,7.00454e+06
 senna_spm,excepted_endpoints,198
 senna_spm,exceptions,11
-senna_spm,hold_slack_ns,0.064432
+senna_spm,hold_slack_ns,0.090047
 senna_spm,max_delays_ns,13.333
 senna_spm,period_ns,13.333
-senna_spm,power_mw,150.742
-senna_spm,setup_slack_ns,1.18003
+senna_spm,power_mw,110.605
+senna_spm,setup_slack_ns,1.32749
 senna_spm,synth_cells,28119
 senna_spm,timed_endpoints,52455
-senna_spm,wire_length_um,3.99446e+06
+senna_spm,wire_length_um,3.93768e+06

@@ -11,13 +11,67 @@ counters. The block is one flat level, `senna_spm`, built in sky130
 
 ![Routed layout](runs/routed.png)
 
-The block is **signed off**: the whole sign-off run S3 (`make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 76420af) ended in
-`SIGNOFF PASS`, and the project's own checks (`make checks`, the
-approved-cell check and their self-tests) and the read-back of the hand-off
-views passed on the same layout, so `make signoff` exited 0. The RTL is
-frozen at commit b0771a7: from there on an RTL change needs a reason from a
-report, a review or a failing test.
+The block is **signed off**: the whole sign-off run S4 (`make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 35850c3) ended in
+`SIGNOFF PASS`, with the cell-power goal met, and the project's own checks
+(`make checks`, the approved-cell check and their self-tests) and the
+read-back of the hand-off views passed on the same layout, so `make signoff`
+exited 0. The RTL is frozen at commit b0771a7: from there on an RTL change
+needs a reason from a report, a review or a failing test.
+
+## Release 1.1
+
+Release 1.1 is the database that run S4 built from a clean checkout of
+commit 35850c3. It cuts the power of the block's own cells with the RTL and
+the outline unchanged, and every limit of release 1.0 still holds.
+The release run on that database (`signoff run --release`) is recorded in
+runs/signoff_s4.rst.
+
+What changed, each with its run record:
+
+- The clock tree is built by the flow's tree builder, after
+  `flow/clock_builder.tcl` has placed each clock gate at its registers'
+  centroid and held the flip-flops where the scan chains were stitched, in
+  leaves of up to 50 clock pins within 200 um. The own tree's balance pads,
+  clkinv_16 leaves and middle level cost 3.5 mW more in its best form, and
+  leaves of 60 broke the clock-pin slew limit (runs/clock_power.rst, runs E1
+  to E15; reviewed in the design review, section 5).
+- The SRAM channel buffers are kept from timing repair at every stage, so
+  all 440 stand and the worst SRAM input slew is 0.460 ns (0.493 ns in
+  release 1.0).
+- The sign-off counts each SRAM at the specification's 8 mW and no more: its
+  copy of the SRAM view leaves out the kit's per-edge internal power, which
+  had added 4.17 mW to each (runs/sram_power.rst).
+- `make power-breakdown` classes a run's sign-off power by kind, unit, stage,
+  net length and source (runs/power/), and `make sram-clock-report` gives the
+  SRAM clock pins against their lanes' flops.
+
+The figures of the two releases are listed below, each from its whole
+sign-off run (S3 and S4).
+
+| Figure | Release 1.0 (S3) | Release 1.1 (S4) |
+|---|---|---|
+| Cell power (clock + sequential + combinational), goal at most 47.0 mW | 53.40 mW | 46.39 mW |
+| Clock / sequential / combinational power | 18.85 / 15.47 / 19.08 mW | 11.53 / 15.55 / 19.32 mW |
+| Block power (SRAMs at 8 mW each) | 117.61 mW (150.74 with the view's SRAM power) | 110.60 mW |
+| Static IR drop | 0.039% (0.059% with the view's SRAM power) | 0.039% (0.70 mV) |
+| Setup, func, ss / tt / ff | +1.180 / +3.934 / +4.747 ns | +1.327 / +3.848 / +4.687 ns |
+| Setup, shift, ss | +5.177 ns | +5.032 ns |
+| Hold, func / shift, ff | +0.091 / +0.064 ns | +0.091 / +0.090 ns |
+| Clock latency, ss / tt / ff (mean) | 4.44 / 2.47 / 1.65 ns | 4.35 / 2.40 / 1.60 ns |
+| Clock skew / port skew | 0.59 / 0.26 ns | 0.51 / 0.27 ns |
+| Clock-pin slew at tt | 116.3 ps | 134.9 ps |
+| Clock cells, stages from pin to register | 2,551, 11 to 17 | 1,823, 12 to 15 |
+| Hold buffers | 2,901 (2.21% of cell area) | 3,308 (2.69%) |
+| Cells placed, cell area | 39,921, 546,829 um2 | 39,316, 525,381 um2 |
+| Worst SRAM input slew at ss | 0.493 ns | 0.460 ns |
+| View read-back, worst difference | 13.4 ps (inputs), outputs within 5.9 ps | 14.9 ps (inputs), outputs within 7.6 ps |
+
+Open: the clock tree's aim of about 8 stages and 3 ns (12 to 15 cells,
+4.35 ns at ss), the long west-to-east data crossings that carry most of the
+data-buffer power (runs/repair_buffers.rst), the SRAM clock pins reported but
+not judged by an own check, and the items of release 1.0 below that still
+stand (integration notes, section 12).
 
 ## Release 1.0
 
@@ -25,20 +79,18 @@ Release 1.0 is the database that run S3 built from a clean checkout of
 commit 76420af. `signoff run signoff/senna_spm.toml --release` on that
 database ended in `SIGNOFF PASS senna_spm: 29 passed; not applicable: lock,
 frozen, rebuilt, levels, faults`, with the record group passing 21 of 21
-items against runs/signoff.csv (the lock group compares against the locked
-limits, which the build clone did not hold; `signoff lock` in this checkout
-passes). The figures below come from that commit.
+items against runs/signoff.csv of that commit (the lock group compares
+against the locked limits, which the build clone did not hold). It is
+rebuilt by `make signoff` on a clean checkout of commit 76420af; its power
+figures there count each SRAM at 12.17 mW, the view's 4.17 mW on top of the
+8 mW estimate.
 
-Closed: the frozen outline, the block's own clock tree, the slew misses (at
-their cause and by the ECO stage), the cell growth, and the hand-off views
-with their read-back (both corners and the GDS) and the integration notes.
-The read-back's one miss of run S1 (an output 21.4 ps off in the ss model)
-was closed at its cause: the output registers now stand at the east edge as
-the plan places them (runs/output_bands.rst). Open, and listed in the
-integration notes (section 12): the clock tree's aim of about 8 levels and
-3 ns (11 to 17 cells, 4.44 ns at ss), the input registers beside their
-lanes rather than at the west edge, and the estimates that rest on the
-SRAMs' typical-only model.
+Closed in release 1.0: the frozen outline, the block's own clock tree, the
+slew misses (at their cause and by the ECO stage), the cell growth, and the
+hand-off views with their read-back (both corners and the GDS) and the
+integration notes. The read-back's one miss of run S1 (an output 21.4 ps off
+in the ss model) was closed at its cause: the output registers stand at the
+east edge as the plan places them (runs/output_bands.rst).
 
 To rebuild the views, run `make signoff` on a clean checkout of the release
 commit (or `make views` after `make signoff-layout`); they appear in
@@ -46,39 +98,40 @@ commit (or `make views` after `make signoff-layout`); they appear in
 
 ## Targets and results
 
-Each figure comes from run S3 (commit 76420af) unless its source says
+Each figure comes from run S4 (commit 35850c3) unless its source says
 otherwise; runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds
 the recorded figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +1.18 ns (func), +5.18 ns (shift) | S3 sign-off |
-| Hold, every corner and mode | met | +0.091 ns (func), +0.064 ns (shift) at ff | S3 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S3 sign-off |
-| SRAM input slew | at most 0.5 ns at ss | 0.493 ns worst | make checks (sram-slew), S3 |
-| Cells | about 34,000 | 28,119 synthesized, 39,921 placed | S3 sign-off |
-| Cell area | | 546,829 um2 (364,978 um2 synthesized) | S3 sign-off, runs/cell_breakdown.rst (S1) |
+| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +1.33 ns (func), +5.03 ns (shift) | S4 sign-off |
+| Hold, every corner and mode | met | +0.091 ns (func), +0.090 ns (shift) at ff | S4 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S4 sign-off |
+| SRAM input slew | at most 0.5 ns at ss | 0.460 ns worst | make checks (sram-slew), S4 |
+| Cells | about 34,000 | 28,119 synthesized, 39,316 placed | S4 sign-off |
+| Cell area | | 525,381 um2 (364,978 um2 synthesized) | S4 sign-off, runs/cell_breakdown.rst (S1) |
 | Window depth | 16 to 32, nearest 34,000 cells | 32 (tower rate 2.34 MHz) | runs/window_depth.rst |
-| Point throughput | 300 M points/s | 300.0 M/s | bench test=workload, S3 |
-| Candidate throughput | 75 M candidates/s | 75.0 M/s | bench test=workload, S3 |
-| Point latency | at most 7 cycles | 7 | bench test=workload, S3 |
-| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S3 |
-| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.3% | S3 sign-off, make checks |
-| Clock tree | about 8 levels, 3 ns at ss | not met: 11 to 17 cells, 4.44 ns mean at ss, skew 0.59 ns, port skew 0.26 ns | S3 sign-off, runs/clock_tree.rst |
-| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S3 |
-| Output registers | at the east end | every stream output within 200 um of its register (141 um worst) | make checks (output-registers), S3 |
-| View read-back | model port times within 20 ps of the block | 13.4 ps worst (inputs at ss), outputs within 5.9 ps | make views-readback, S3 |
-| Scan | 8 chains within 10% | 8 x 1392-1393 flops, shift simulation clean | make checks, S3 |
-| Clock gating | every stage, slot and counter bank | 96.15% of flops gated | make checks, S3 |
-| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S3 |
-| Static IR drop | under 3% per rail | 0.059% (1.06 mV, SRAMs at 8 mW, estimate) | S3 sign-off |
-| Hold buffers | under 8% of cell area | 2.21% | make checks, S3 |
-| Power | | 150.7 mW on the workload, typical corner, 18.8 mW of it clock (estimate) | S3 sign-off |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; all mutants killed | S3 sign-off |
-| DRC, LVS, antennas | clean | clean | S3 sign-off |
+| Point throughput | 300 M points/s | 300.0 M/s | bench test=workload, S4 |
+| Candidate throughput | 75 M candidates/s | 75.0 M/s | bench test=workload, S4 |
+| Point latency | at most 7 cycles | 7 | bench test=workload, S4 |
+| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S4 |
+| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.0% | S4 sign-off, make checks |
+| Clock tree | about 8 levels, 3 ns at ss | not met: 12 to 15 cells, 4.35 ns mean at ss, skew 0.51 ns, port skew 0.27 ns, clock-pin slew 134.9 ps at tt | S4 sign-off, runs/clock_power.rst |
+| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S4 |
+| Output registers | at the east end | every stream output within 200 um of its register (141 um worst) | make checks (output-registers), S4 |
+| View read-back | model port times within 20 ps of the block | 14.9 ps worst (inputs at ss), outputs within 7.6 ps | make views-readback, S4 |
+| Scan | 8 chains within 10% | 8 x 1392-1393 flops, shift simulation clean | make checks, S4 |
+| Clock gating | every stage, slot and counter bank | 96.15% of flops gated | make checks, S4 |
+| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S4 |
+| Static IR drop | under 3% per rail | 0.039% (0.70 mV, SRAMs at 8 mW, estimate) | S4 sign-off |
+| Hold buffers | under 8% of cell area | 2.69% | make checks, S4 |
+| Cell power | at most 47.0 mW (clock + sequential + combinational) | 46.39 mW (clock 11.53, sequential 15.55, combinational 19.32) | S4 sign-off, goals group |
+| Power | | 110.6 mW on the workload, typical corner, 64.2 mW of it in the SRAMs at 8 mW each (estimate) | S4 sign-off |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; all mutants killed | S4 sign-off |
+| DRC, LVS, antennas | clean | clean | S4 sign-off |
 
-The SRAM macros have a typical-only timing model and no power model, so every
-SRAM timing, power and IR figure is an estimate. Open items and the known
+The SRAM macros have a typical-only timing model and only a scalar power
+figure, so every SRAM timing, power and IR figure is an estimate. Open items and the known
 weaknesses are listed in the integration notes (`doc/integration.rst`,
 section 12).
 
