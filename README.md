@@ -155,6 +155,7 @@ which also says which tool runs each step.
 | `make checks` | The project's own checks on the final layout: scan shift, known outputs after reset, hold-buffer area, clock gating, floorplan, SRAM input slew |
 | `make cell-breakdown` | Added and resized cells by kind and stage, from synthesis to the final layout |
 | `make power-breakdown` | The sign-off power table of a run by cell kind and unit, with data-buffer power by stage, net length and source (`POWER_TABLE`, `LAYOUT_DIR`, `RUN_NAME`; `power-breakdown-selftest` shows it failing on broken tables) |
+| `make sram-clock-report` | SRAM clock pin arrivals and slews against their lanes' flops at ss and ff, on the final layout |
 | `make signoff` | Every stage from a clean checkout to GDS, then the sign-off run (`SIGNOFF_ARGS=--record` records it) and the project's own checks |
 
 `build/` should be a link to a folder outside the checkout.
@@ -173,7 +174,7 @@ section 11) give the details.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Reference model and self-checking testbench |
+| `tb/` | Reference model and self-checking testbench (locked) |
 | `tests/cases/` | Test inputs written for this project |
 | `constraints/` | SDC of modes func and shift |
 | `flow/` | Floorplan, pins, power grid, scan, placement and later stages |
