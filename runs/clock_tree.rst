@@ -113,7 +113,8 @@ constant at sign-off, and the window's compare-to-decide paths (+0.75 ns,
 where C1 has more than +2 ns, because the stock builder shifts clocks in
 favour of the data paths). It takes 7% more clock power, while the total
 power is 3% lower. By the plan's rule the own tree replaces
-the stock one only if it measures better, and that choice is open.
+the stock one only if it measures better, and that choice stayed open until
+the routed comparison of release 1.1 (last paragraph).
 
 Not run or not checked: detailed routing, extraction and sign-off of either
 tree; the clocks item of sign-off (port skew at every corner), which these
