@@ -494,15 +494,17 @@ every port against ``clk``.
 =============
 
 The SRAM macros (sky130_sram_2kbyte_1rw1r_32x512_8) come with a typical
-timing view only and no power model. The block therefore uses that view at
-both corners with a 10% derate, and every figure below is an estimate:
+timing view only, whose power is a fixed energy on every clock edge of each
+port. The block uses that view at both corners with a 10% derate, and every
+figure below is an estimate:
 
 * the SRAM read path, whose data arrives after the falling edge and has half
   a cycle to its register,
 * hold at the SRAM inputs at ff,
 * the minimum period of the timing model (12.15 ns for ``clk`` at ss), which
   includes the SRAM paths,
-* the power and IR drop of section 4.3, which assume 8 mW for each SRAM.
+* the power and IR drop of section 4.3, which assume 8 mW for each SRAM in
+  place of the view's own figure.
 
 No port path passes through an SRAM, since every input is registered at P0
 and every output leaves the output register, so the port times of section
