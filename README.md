@@ -53,8 +53,8 @@ sign-off run (S3 and S4).
 |---|---|---|
 | Cell power (clock + sequential + combinational), goal at most 47.0 mW | 53.40 mW | 46.39 mW |
 | Clock / sequential / combinational power | 18.85 / 15.47 / 19.08 mW | 11.53 / 15.55 / 19.32 mW |
-| Block power (SRAMs at 8 mW each) | 117.61 mW (150.74 with the view's SRAM power) | 110.60 mW |
-| Static IR drop | 0.039% (0.059% with the view's SRAM power) | 0.039% (0.70 mV) |
+| Block power (SRAMs at 8 mW each) | 117.61 mW (run S3V; 150.74 with the view's SRAM power) | 110.60 mW |
+| Static IR drop | 0.039% (run S3V; 0.059% with the view's SRAM power) | 0.039% (0.70 mV) |
 | Setup, func, ss / tt / ff | +1.180 / +3.934 / +4.747 ns | +1.327 / +3.848 / +4.687 ns |
 | Setup, shift, ss | +5.177 ns | +5.032 ns |
 | Hold, func / shift, ff | +0.091 / +0.064 ns | +0.091 / +0.090 ns |
@@ -70,8 +70,10 @@ sign-off run (S3 and S4).
 Open: the clock tree's aim of about 8 stages and 3 ns (12 to 15 cells,
 4.35 ns at ss), the long west-to-east data crossings that carry most of the
 data-buffer power (runs/repair_buffers.rst), the SRAM clock pins reported but
-not judged by an own check, and the items of release 1.0 below that still
-stand (integration notes, section 12).
+not judged by an own check, and the items of release 1.0 that still stand:
+the input registers beside their lanes rather than at the west edge, and the
+estimates that rest on the SRAMs' typical-only model (integration notes,
+section 12).
 
 ## Release 1.0
 
