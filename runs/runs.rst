@@ -104,6 +104,7 @@ D16    35415a6+  routing (stopped)    stopped   n/a    n/a       n/a         n/a
 S3V    76420af+  sign-off groups      +1.180    0      +0.064    n/a         n/a    not taken    runs/sram_power.rst
 S4     35850c3   routed, sign-off     +1.327    0      +0.090    0           clean  525,381      runs/signoff_s4.rst
                  SIGNOFF PASS,
+                 --release PASS
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of

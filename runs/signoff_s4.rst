@@ -92,3 +92,16 @@ at ss. Three pins are later than every flop of their lane, by up to 0.08 ns
 at ss (lane 1, way 1, ``clk1``), which the slack group's SRAM paths
 include. Their slews were at most 0.265 ns at ss and 0.115 ns at ff. The
 report judges nothing, so this stays an open item.
+
+4 Release run
+=============
+
+``signoff run signoff/senna_spm.toml --release`` on the database of run S4,
+in its own output folder, took 56 minutes and ended::
+
+    PASS  drc          3 of 3 items passed, 3350 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS senna_spm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+This database is release 1.1.

@@ -24,8 +24,11 @@ needs a reason from a report, a review or a failing test.
 Release 1.1 is the database that run S4 built from a clean checkout of
 commit 35850c3. It cuts the power of the block's own cells with the RTL and
 the outline unchanged, and every limit of release 1.0 still holds.
-The release run on that database (`signoff run --release`) is recorded in
-runs/signoff_s4.rst.
+`signoff run signoff/senna_spm.toml --release` on that database ended in
+`SIGNOFF PASS senna_spm: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults`, with the record group passing 22 of 22 items against
+runs/signoff.csv (the lock group compares against the locked limits, which
+the build clone did not hold; `signoff lock` in this checkout passes).
 
 What changed, each with its run record:
 
