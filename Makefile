@@ -12,25 +12,29 @@ include flow/views.mk
 include tools/poppy.mk
 include tools/poppy_bench.mk
 include scripts/checks.mk
+include eco/eco.mk
 -include tb/bench.mk
 
 SIGNOFF_CONFIG := signoff/senna_spm.toml
 
-.PHONY: help ci ci-signoff ci-flow signoff signoff-layout clean
+.PHONY: help ci ci-signoff ci-flow signoff signoff-base signoff-layout clean
 
 help:
 	@echo "make ci           landing checks (the README's test command)"
 	@echo "make synth        synthesis on the approved cells"
 	@echo "make place        layout through detailed placement"
-	@echo "make signoff      every level from RTL to GDS, then the sign-off run"
+	@echo "make signoff      release 1.1 from RTL to GDS, the late-candidate ECO on it, and its sign-off"
+	@echo "make signoff-base release 1.1 from RTL to GDS and its sign-off alone"
 
 # ------------------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------------------
 
-# Sign-off groups that need only the sources
-ci-signoff:
+# Sign-off groups that need only the sources, for release 1.1 and for the
+# patched sources of the ECO
+ci-signoff: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/ci_eco
 
 # Synthesis and layout through placement, with the checks of each netlist
 ci-flow: check-approved-selftest synth place $(LAYOUT_DIR)/placed.v check-approved check-floorplan \
@@ -50,13 +54,24 @@ signoff-layout: cells synth place cts route eco finish views $(LAYOUT_DIR)/final
 # SIGNOFF_ARGS passes options such as --record to the sign-off run.
 SIGNOFF_ARGS ?=
 
-signoff: signoff-layout
+# Release 1.1 alone
+signoff-base: signoff-layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -v $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -1 build/signoff.log; \
 	$(MAKE) --no-print-directory check-approved checks checks-selftest \
 	    check-approved-selftest check-floorplan-selftest views-readback \
 	    views-readback-selftest || status=1; \
+	exit $$status
+
+# Release 1.1's database, the ECO on it and the ECO's sign-off, with the own
+# checks and the views' read-back on the ECO layout
+signoff: signoff-layout eco-synth eco-views
+	@status=0; \
+	signoff run $(ECO_CONFIG) -v $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 || status=1; \
+	tail -1 build/signoff_eco.log; \
+	$(ECO_MAKE) checks checks-selftest views-readback views-readback-selftest || status=1; \
+	$(MAKE) --no-print-directory check-approved check-approved-selftest check-floorplan-selftest || status=1; \
 	exit $$status
 
 clean:

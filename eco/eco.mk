@@ -1,0 +1,96 @@
+# ==============================================================================
+# eco.mk    Late-candidate ECO on release 1.1's routed layout
+# ==============================================================================
+
+# Release 1.1 stays as built under build/layout. The ECO patches a copy of the
+# sources, resynthesizes it for the equivalence proof, edits a copy of the
+# final database and finishes it in a folder of its own.
+ECO_BASE_DIR   ?= build/layout
+ECO_BUILD       = build/eco
+ECO_SOURCES     = $(ECO_BUILD)/src
+ECO_DESIGN      = $(ECO_BUILD)/design.json
+ECO_PATCHES     = eco/late_candidate.patch
+ECO_SYNTH_DIR   = $(ECO_BUILD)/synth
+ECO_LAYOUT_DIR  = $(ECO_BUILD)/layout
+ECO_HANDOFF_DIR = $(ECO_BUILD)/handoff
+ECO_CONFIG      = signoff/senna_spm_eco.toml
+
+ECO_DESIGN_FILES = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(DESIGN_FILES))
+
+# The ECO folder as the layout folder of the flow's own targets
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+           READBACK_DIR=build/readback/eco CHECKS_DIR=$(ECO_BUILD)/checks SYNTH_DIR=$(ECO_SYNTH_DIR) \
+           DESIGN_FILES="$(ECO_DESIGN_FILES)" -o $(ECO_LAYOUT_DIR)/eco.def
+
+.PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-checks late-candidate-edit
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+# The design file of the copy names the patched RTL and testbench
+$(ECO_DESIGN): $(ECO_PATCHES) design.json $(DESIGN_FILES) $(wildcard tb/*)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb design.json $(ECO_SOURCES)/
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < $(patch) &&) true
+	sed -e 's|"rtl/|"$(ECO_SOURCES)/rtl/|' -e 's|"tb/|"$(ECO_SOURCES)/tb/|' $(ECO_SOURCES)/design.json > $@
+
+eco-sources: $(ECO_DESIGN)
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_FILES="$(ECO_DESIGN_FILES)"
+
+# ------------------------------------------------------------------------------
+# Netlist edit on the final database
+# ------------------------------------------------------------------------------
+
+ECO_EDIT_FILES = $(ECO_BASE_DIR)/final.def flow/late_candidate_eco.tcl flow/global_route.tcl \
+                 flow/port_nets.tcl $(STAGE_FILES)
+
+eco-layout: $(ECO_LAYOUT_DIR)/eco.def
+
+$(ECO_LAYOUT_DIR)/eco.stamp: $(ECO_BASE_DIR)/final.def FORCE
+	$(call stage_stamp,$@,$(ECO_EDIT_FILES),$(STAGE_SETTINGS) FILL_CELLS ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
+	  ROUTING_ADJUSTMENTS OR_SEED)
+
+# The start is release 1.1's final database with the sign-off parasitics of
+# its final DEF
+$(ECO_LAYOUT_DIR)/eco.def: $(ECO_LAYOUT_DIR)/eco.stamp
+	find $(ECO_LAYOUT_DIR) -mindepth 1 -maxdepth 1 ! -name eco.stamp -exec rm -rf {} +
+	mkdir -p $(ECO_LAYOUT_DIR)/results
+	cp $(ECO_BASE_DIR)/results/6_final.odb $(ECO_LAYOUT_DIR)/results/5_eco_start.odb
+	printf '%s\n' 'set ::clock_tree_built 1' 'source $(abspath $(SDC))' \
+	  > $(ECO_LAYOUT_DIR)/results/5_eco_start.sdc
+	$(ECO_MAKE) late-candidate-edit
+	test -f $(ECO_LAYOUT_DIR)/results/5_eco.odb
+	$(ECO_MAKE) late-candidate-def
+
+late-candidate-edit:
+	ECO_SPEF_SLOW=$(abspath $(ECO_BASE_DIR))/final_slow.spef ECO_SPEF_FAST=$(abspath $(ECO_BASE_DIR))/final_fast.spef \
+	ECO_REPORT=$(abspath $(LAYOUT_DIR))/eco.rpt ECO_DRC_REPORT=$(abspath $(LAYOUT_DIR))/eco_drc.rpt \
+	ECO_ANTENNA_REPORT=$(abspath $(LAYOUT_DIR))/eco_antennas.rpt \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/late_candidate_eco.tcl) RUN_LOG_NAME_STEM=5_eco
+
+.PHONY: late-candidate-def
+late-candidate-def:
+	$(call write_stage_defs,5_eco)
+	cp $(LAYOUT_DIR)/5_eco.def $(LAYOUT_DIR)/eco.def
+
+# ------------------------------------------------------------------------------
+# Finish, views and own checks of the ECO layout
+# ------------------------------------------------------------------------------
+
+# Metal fill, GDS, netlist and parasitics as for release 1.1
+eco-finish: $(ECO_LAYOUT_DIR)/eco.def
+	$(ECO_MAKE) finish
+
+eco-views: eco-finish
+	$(ECO_MAKE) views
+
+eco-checks: eco-views
+	$(ECO_MAKE) checks checks-selftest views-readback views-readback-selftest
