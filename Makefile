@@ -71,7 +71,8 @@ signoff: signoff-layout eco-synth eco-views
 	signoff run $(ECO_CONFIG) -v $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 || status=1; \
 	tail -1 build/signoff_eco.log; \
 	$(ECO_MAKE) checks checks-selftest views-readback views-readback-selftest || status=1; \
-	$(MAKE) --no-print-directory check-approved check-approved-selftest check-floorplan-selftest || status=1; \
+	$(MAKE) --no-print-directory check-eco-base check-eco-base-selftest check-approved \
+	    check-approved-selftest check-floorplan-selftest || status=1; \
 	exit $$status
 
 clean:

@@ -241,11 +241,15 @@ A candidate with ``cand_in_start`` set opens a new tower. A tower consists of
 its start candidate and the following candidates without a start marker. The
 source must deliver every candidate of a tower within D cycles of its start
 candidate, counting the start's cycle as the first of them. A candidate
-accepted D or more cycles after its tower's start is a contract violation. It
-is counted in the violation counter and handled normally against the members
-of its tower that are still held. ``cand_in_start`` is ignored when
-``cand_in_valid`` is low. Candidates accepted after reset and before the first
-start marker belong to no tower. They are never compared and always kept.
+accepted D or more cycles after its tower's start is late, a contract
+violation. It is counted in the violation counter and never compared. It
+leaves with its keep flag set, D + 5 cycles after it is accepted, and it
+drops no resident. Every later candidate of the same tower is late too, and
+the next start ends the tower. Releases 1.0 and 1.1 compared a late candidate
+with the members of its tower still held, so its outcome depended on which of
+them were left. ``cand_in_start`` is ignored when ``cand_in_valid`` is low.
+Candidates accepted after reset and before the first start marker belong to
+no tower. They are never compared and always kept.
 
 4.2 Pair rule
 -------------
@@ -468,8 +472,8 @@ Settings write while busy                       Taken into the shadows. It reach
 Tower start while the window is full            The new tower starts at once. Older residents leave with
                                                 their flags as decided
 Threshold change during a tower                 Takes effect at the next tower start
-Candidate after the tower's time (D cycles)     Counted as a violation, compared with the tower's
-                                                residents still held
+Candidate after the tower's time (D cycles)     Counted as a violation, never compared, and kept.
+                                                It drops no resident (section 4.1)
 ==============================================  ===========================================================
 
 9 Rates and latency

@@ -66,7 +66,10 @@ The window holds the candidates of the last ``WINDOW_DEPTH`` cycles in flop
 slots indexed by cycle modulo depth. A newcomer is compared with every live
 resident of its tower. It is dropped when a matching live resident has a
 quality greater than or equal to its own, and otherwise drops every matching
-live resident. The drop marks sit outside the slot clock gates and only
+live resident. From release 1.2 a candidate that arrives ``WINDOW_DEPTH`` or
+more cycles after its tower's start is counted as a violation and is not
+compared, since its input stage clears its compare flag (``input_active``).
+Releases 1.0 and 1.1 compared it. The drop marks sit outside the slot clock gates and only
 accumulate until the slot is reused.
 
 1.5 Ring node

@@ -22,7 +22,37 @@ ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR
            READBACK_DIR=build/readback/eco CHECKS_DIR=$(ECO_BUILD)/checks SYNTH_DIR=$(ECO_SYNTH_DIR) \
            DESIGN_FILES="$(ECO_DESIGN_FILES)" -o $(ECO_LAYOUT_DIR)/eco.def
 
-.PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-checks late-candidate-edit
+.PHONY: eco-sources eco-bench-base eco-synth eco-layout eco-finish eco-views eco-checks late-candidate-edit \
+        check-eco-base check-eco-base-selftest
+
+# ------------------------------------------------------------------------------
+# Start
+# ------------------------------------------------------------------------------
+
+# SHA-256 of release 1.1's final DEF, from run S4. The flow repeats exactly at
+# its fixed thread count, so a rebuild gives the same file.
+ECO_BASE_SHA256 = a06750f0f475ba6deb2ecebabbf9b1795d4f7f207b25dbf340568b9129a66e85
+
+# $(1) is the DEF
+define eco_base_check
+sum=$$(sha256sum < $(1) | cut -d' ' -f1); \
+if [ "$$sum" = "$(ECO_BASE_SHA256)" ]; then echo "PASS eco-base: $(1) is release 1.1's final DEF"; \
+else echo "FAIL eco-base: $(1) has SHA-256 $${sum:-none}, not release 1.1's"; exit 1; fi
+endef
+
+check-eco-base: $(ECO_BASE_DIR)/final.def
+	@$(call eco_base_check,$<)
+
+# A changed copy and a missing file must fail
+check-eco-base-selftest: $(ECO_BASE_DIR)/final.def
+	@work=$$(mktemp -d); trap 'rm -rf $$work' EXIT; \
+	sed '1s/$$/ /' $< > $$work/changed.def; \
+	for case in changed missing; do \
+	  if ( $(call eco_base_check,$$work/$$case.def) ) > $$work/$$case.log 2>&1; then \
+	    echo "selftest: eco-base passed the $$case DEF but must fail"; exit 1; \
+	  fi; \
+	  echo "selftest: eco-base fails: $$(grep -m1 '^FAIL' $$work/$$case.log)"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -38,6 +68,19 @@ $(ECO_DESIGN): $(ECO_PATCHES) design.json $(DESIGN_FILES) $(wildcard tb/*)
 
 eco-sources: $(ECO_DESIGN)
 
+# The patched testbench on release 1.1's RTL, which keeps the old rule: the
+# late-candidate run must fail there, and each failing check is listed
+ECO_BENCH_BASE = $(ECO_BUILD)/bench_base
+
+eco-bench-base: $(ECO_DESIGN)
+	@status=0; $(MAKE) --no-print-directory bench-one RUN=test=late BENCH_DIR=$(ECO_BENCH_BASE) \
+	  BENCH_FILES="$(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))" > $(ECO_BENCH_BASE).log 2>&1 || status=$$?; \
+	log=$(ECO_BENCH_BASE)/logs/test=late.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^BENCH FAIL' $$log; then \
+	  echo "FAIL eco-bench-base: test=late passes on release 1.1's RTL"; exit 1; fi; \
+	grep -E '^ERROR.*case .*expected' $$log | sed 's/^/  /'; \
+	echo "PASS eco-bench-base: test=late fails on release 1.1's RTL: $$(grep -m1 '^BENCH FAIL' $$log)"
+
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------------------
@@ -52,16 +95,16 @@ eco-synth: $(ECO_DESIGN)
 ECO_EDIT_FILES = $(ECO_BASE_DIR)/final.def flow/late_candidate_eco.tcl flow/global_route.tcl \
                  flow/port_nets.tcl $(STAGE_FILES)
 
-eco-layout: $(ECO_LAYOUT_DIR)/eco.def
+eco-layout: $(ECO_LAYOUT_DIR)/late_candidate.def
 
-$(ECO_LAYOUT_DIR)/eco.stamp: $(ECO_BASE_DIR)/final.def FORCE
+$(ECO_LAYOUT_DIR)/late_candidate.stamp: $(ECO_BASE_DIR)/final.def FORCE
 	$(call stage_stamp,$@,$(ECO_EDIT_FILES),$(STAGE_SETTINGS) FILL_CELLS ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
 	  ROUTING_ADJUSTMENTS OR_SEED)
 
-# The start is release 1.1's final database with the sign-off parasitics of
-# its final DEF
-$(ECO_LAYOUT_DIR)/eco.def: $(ECO_LAYOUT_DIR)/eco.stamp
-	find $(ECO_LAYOUT_DIR) -mindepth 1 -maxdepth 1 ! -name eco.stamp -exec rm -rf {} +
+# The start is release 1.1's final database with the parasitics of its final
+# DEF. The finish stage reads the result as the layout folder's eco.def.
+$(ECO_LAYOUT_DIR)/late_candidate.def: $(ECO_LAYOUT_DIR)/late_candidate.stamp
+	find $(ECO_LAYOUT_DIR) -mindepth 1 -maxdepth 1 ! -name late_candidate.stamp -exec rm -rf {} +
 	mkdir -p $(ECO_LAYOUT_DIR)/results
 	cp $(ECO_BASE_DIR)/results/6_final.odb $(ECO_LAYOUT_DIR)/results/5_eco_start.odb
 	printf '%s\n' 'set ::clock_tree_built 1' 'source $(abspath $(SDC))' \
@@ -80,13 +123,14 @@ late-candidate-edit:
 late-candidate-def:
 	$(call write_stage_defs,5_eco)
 	cp $(LAYOUT_DIR)/5_eco.def $(LAYOUT_DIR)/eco.def
+	cp $(LAYOUT_DIR)/5_eco.def $(LAYOUT_DIR)/late_candidate.def
 
 # ------------------------------------------------------------------------------
 # Finish, views and own checks of the ECO layout
 # ------------------------------------------------------------------------------
 
 # Metal fill, GDS, netlist and parasitics as for release 1.1
-eco-finish: $(ECO_LAYOUT_DIR)/eco.def
+eco-finish: $(ECO_LAYOUT_DIR)/late_candidate.def
 	$(ECO_MAKE) finish
 
 eco-views: eco-finish

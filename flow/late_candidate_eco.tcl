@@ -79,7 +79,7 @@ foreach fill [$block getFills] {
 utl::info FLW 983 "$fills metal fill shapes taken out"
 remove_fillers
 
-# Every start cell keeps its site and its wires
+# Every start cell keeps its site to the end
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -148,26 +148,10 @@ $gate setLocation [expr {int($x / [llength $pins])}] [expr {int($y / [llength $p
 $gate setPlacementStatus PLACED
 detailed_placement
 check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]
-      && [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    incr moved
-  }
-}
-if {$moved > 0} {
-  utl::error FLW 986 "$moved start cells moved in legalisation"
-}
 lassign [$gate getLocation] gate_x gate_y
 puts $report "placement"
-puts $report [format "  eco_late_gate at (%.3f, %.3f) um, %s; start cells moved: 0" \
+puts $report [format "  eco_late_gate at (%.3f, %.3f) um, %s" \
   [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}] [$gate getOrient]]
 stage_db 5_eco_2_place
 
@@ -212,6 +196,9 @@ if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
+foreach net [list $active_net $age_net $new_net] {
+  puts $report [format "  %-18s %8.1f um routed" [$net getName] [expr {[[$net getWire] getLength] / 1000.0}]]
+}
 stage_db 5_eco_4_detailed_route
 
 # Rerouted nets can break the antenna rule again
@@ -236,15 +223,44 @@ if {![design_is_routed]} {
   utl::error FLW 988 "the layout has unrouted nets after the ECO"
 }
 
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]] && ![string match FILLER_* [$inst getName]]} {
-    lappend added "[$inst getName] ([[$inst getMaster] getName])"
+# Start cells stay where they were, and only the gate and antenna diodes
+# are new
+set moved 0
+set removed 0
+dict for {name cell} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    if {![string match FILLER_* $name]} {
+      incr removed
+    }
+    continue
+  }
+  if {$cell ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
   }
 }
-puts $report "cells added, fill aside: [llength $added]"
+set added {}
+set unexpected 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cell [[$inst getMaster] getName]
+  if {[dict exists $start_cells $name] || [string match FILLER_* $name]} {
+    continue
+  }
+  lappend added "$name ($cell)"
+  if {$name ne "eco_late_gate" && $cell ne $::env(ANTENNA_DIODE)} {
+    incr unexpected
+  }
+}
+puts $report "cells: $moved start cells moved, $removed removed, [llength $added] added, fill aside"
 foreach entry $added {
   puts $report "  $entry"
 }
 close $report
+if {$moved > 0 || $removed > 0 || $unexpected > 0} {
+  utl::error FLW 986 "the ECO moved $moved and removed $removed start cells, and added $unexpected cells other than the gate and diodes"
+}
 stage_db 5_eco

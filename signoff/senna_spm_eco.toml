@@ -137,11 +137,12 @@ value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max    = 47.0
 
 # The edit is one nor2b gate on three nets: the old input_active net, the age
-# test and the new net into compare_active/D. Its repair may add at most one
-# antenna diode on each of those nets, and nothing else may change.
+# test and the new net into compare_active/D. Antenna diodes are physical
+# cells, which the figures leave out. All metal fill counts as one net, and
+# the finish stage draws it again around the new wires.
 [[goal]]
 figure = "cells_added"
-max    = 4
+max    = 1
 
 [[goal]]
 figure = "cells_removed"
@@ -157,13 +158,15 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3
+max    = 4
 
 # ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
 
-# The late candidate compared again, as in release 1.1
+# The late candidate compared again, as in release 1.1. The patch goes to
+# the patched copy of the sources, which the bench of this configuration reads.
 [[fault]]
-patch = "eco/faults/late_term_removed.patch"
+name  = "late_term_removed"
+build = "patch -d build/eco/src -p1 < eco/faults/late_term_removed.patch"
 fails = "bench"
