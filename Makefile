@@ -35,6 +35,7 @@ help:
 ci-signoff: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/ci_eco
+	$(MAKE) --no-print-directory eco-bench-model
 
 # Synthesis and layout through placement, with the checks of each netlist
 ci-flow: check-approved-selftest synth place $(LAYOUT_DIR)/placed.v check-approved check-floorplan \
@@ -71,8 +72,8 @@ signoff: signoff-layout eco-synth eco-views
 	signoff run $(ECO_CONFIG) -v $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 || status=1; \
 	tail -1 build/signoff_eco.log; \
 	$(ECO_MAKE) checks checks-selftest views-readback views-readback-selftest || status=1; \
-	$(MAKE) --no-print-directory check-eco-base check-eco-base-selftest check-approved \
-	    check-approved-selftest check-floorplan-selftest || status=1; \
+	$(MAKE) --no-print-directory check-eco-base check-eco-base-selftest eco-bench-base \
+	    eco-bench-model check-approved check-approved-selftest check-floorplan-selftest || status=1; \
 	exit $$status
 
 clean:

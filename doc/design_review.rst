@@ -216,3 +216,63 @@ K9     minor     The cell-power goal stands only in the       Not changed: the l
                  project's configuration, not in the locked   outside the project. The goal is checked by
                  limits                                       the goals group of every sign-off run
 =====  ========  ===========================================  ==============================================  ==========================================
+
+6 Late-candidate ECO
+====================
+
+The change of release 1.2 (the late-candidate rule of the interface document,
+section 4.1, made as an ECO on release 1.1's routed database) was read
+against the requirements and the interface document before the ECO's
+sign-off run was built: the rule, the RTL diff in eco/, the netlist edit and
+ECO flow (flow/late_candidate_eco.tcl, eco/eco.mk) and the [frozen] table of
+signoff/senna_spm_eco.toml. One trial of the edit had been run to check that
+the script ran, and its results were not part of the reading. The findings
+are listed below.
+
+=====  ========  ===========================================  ==============================================  ==========================================
+ID     Severity  Finding                                      Resolution                                      Covered by
+=====  ========  ===========================================  ==============================================  ==========================================
+L1     serious   The interface document still stated the      Section 4.1 and the meeting-requests row give   The patched bench (test=late, R9 of
+                 old rule, so a late candidate of quality 1   the new rule, and say that releases 1.0 and     test=window) and the model in eco/
+                 behind a resident of quality 9 was dropped   1.1 compared late candidates
+                 by the document and kept by the RTL
+L2     serious   The planted fault's patch was named but not  Committed. It patches the patched copy under    Faults group of the ECO's sign-off run
+                 committed, and a patch of rtl/ would not     build/eco/src, which the ECO's bench reads
+                 reach the ECO's bench
+L3     serious   The goal of 3 rerouted nets cannot hold:     The goal counts metal fill as one net (at most  Goals and frozen groups of the ECO's
+                 the sign-off counts all metal fill as one    4). The routed DEF of the edit differs from     sign-off run; eco.rpt
+                 net, and the finish stage draws it again;    release 1.1's in the three nets alone (one
+                 the router may also move neighbours          added, two rewired), so the router moved no
+                                                              neighbour
+L4     moderate  Antenna diodes are physical cells, which     The goal allows one added cell, and the script  Goals group; eco.rpt
+                 the figures leave out, so a bound of 4       lists every added cell and fails on any but
+                 let three logic cells through                the gate and diodes
+L5     moderate  Start cells were unlocked before antenna     They stay locked through antenna repair and     eco.rpt (moved, removed, added);
+                 repair and fill, and moves were checked      fill, and the script checks moves, removals     frozen placement
+                 only before them                             and additions at the end
+L6     moderate  Nothing showed that the rebuilt start is     make signoff checks the SHA-256 of the          make check-eco-base and its self-test
+                 release 1.1's database                       rebuilt final DEF against run S4's
+L7     minor     The script times the edit before routing,    None needed: the sign-off times the ECO's own   Slack group of the ECO's sign-off run
+                 on release 1.1's parasitics                  extraction, and one gate in series can only
+                                                              add hold margin at compare_active/D
+L8     minor     The ECO's stamp and DEF shared names with    Renamed to late_candidate.stamp and             make -n shows no overridden recipe
+                 the flow's targets in the ECO folder         late_candidate.def
+=====  ========  ===========================================  ==============================================  ==========================================
+
+Cases that hold, as worked through: a candidate at D - 1 and D after the
+start, later candidates of the tower, a start in the cycle after a late
+candidate (member flags cleared by the start in the decide stage, bypass
+only within one tower), a core reset during and after a late candidate, the
+violation counter (the late term and its register are unchanged), scan shift
+(only the functional D pin of the scan flop is rewired) and the netlist edit
+against the RTL diff in all 512 states of input_valid, input_start,
+tower_open and the 6-bit age. A scratch bench of six seeds (289,138
+candidates, 8,923 of them late, 240 resets) matched a model of the new rule.
+
+The testbench change noted three weaknesses, which stay open. A late
+candidate still enters the window as a tower member, which is harmless
+because every later candidate of its tower is late and the next start clears
+the member flags. The model's own hand-worked cases (tb/senna_model_check.sv)
+hold no case that tells the two rules apart. The dropped-candidate counter
+of each late case is checked only by the model's comparison of every counter
+read, not by an explicit expected value.

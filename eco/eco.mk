@@ -22,7 +22,7 @@ ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR
            READBACK_DIR=build/readback/eco CHECKS_DIR=$(ECO_BUILD)/checks SYNTH_DIR=$(ECO_SYNTH_DIR) \
            DESIGN_FILES="$(ECO_DESIGN_FILES)" -o $(ECO_LAYOUT_DIR)/eco.def
 
-.PHONY: eco-sources eco-bench-base eco-synth eco-layout eco-finish eco-views eco-checks late-candidate-edit \
+.PHONY: eco-picture eco-sources eco-bench-base eco-bench-model eco-synth eco-layout eco-finish eco-views eco-checks late-candidate-edit \
         check-eco-base check-eco-base-selftest
 
 # ------------------------------------------------------------------------------
@@ -81,6 +81,11 @@ eco-bench-base: $(ECO_DESIGN)
 	grep -E '^ERROR.*case .*expected' $$log | sed 's/^/  /'; \
 	echo "PASS eco-bench-base: test=late fails on release 1.1's RTL: $$(grep -m1 '^BENCH FAIL' $$log)"
 
+# Hand-worked cases of the patched reference model, inside the copy
+eco-bench-model: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -C $(ECO_SOURCES) -f tb/bench.mk bench-model
+	@echo "PASS eco-bench-model: the patched model passes its hand-worked cases"
+
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------------------
@@ -138,3 +143,14 @@ eco-views: eco-finish
 
 eco-checks: eco-views
 	$(ECO_MAKE) checks checks-selftest views-readback views-readback-selftest
+
+# Close-up of the new gate, the register it feeds and the rerouted nets, from
+# the routed ECO layout before metal fill
+eco-picture: $(ECO_LAYOUT_DIR)/late_candidate.png
+
+$(ECO_LAYOUT_DIR)/late_candidate.png: $(ECO_LAYOUT_DIR)/late_candidate.def scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_MARGIN=8 \
+	PICTURE_INSTS='eco_late_gate u_window.compare_active$$_DFF_PP0_' \
+	PICTURE_NETS="eco_input_active _15939_ _08277_" PICTURE_FILE=$@ \
+	  openroad -gui -no_splash -exit scripts/eco_picture.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	test -s $@

@@ -65,9 +65,14 @@ runs E7, E9 and E11 the clocks group failed on clock-pin slew alone::
 
     fail slew/func/tt_025C_1v80: 160.94 ps (at most 150), g_lane[2].u_lane.u_store.g_flag_group[12].group_flags[21]$_DFF_PP0_/CLK; 586 of 11142 pins over
 
-Runs with the same settings differ by up to about 0.3 mW (E10 and E13
-against E14 and E15), so a run's figure was taken as it stands, and the
-chosen tree keeps 0.6 mW to the goal.
+Runs E10, E13, E14 and E15 have different leaf settings, and their cell power
+spreads over 0.5 mW (46.39 to 46.84). That spread comes from the settings,
+not from run-to-run noise: a repeat of release 1.1's make signoff from a
+clean checkout of commit 7341bbf at 8 threads gave every figure of run S4
+exactly, cell power 46.394 mW included, and the flow repeats exactly at a
+fixed thread count. The chosen tree keeps 0.6 mW to the goal on this
+placement. A change of placement, tree settings or thread count moves the
+figure by an amount that only a run shows.
 
 Studies at the clock tree stage only, judged by the timer's power at ff with
 its default activity, were not routed. They are listed below, with the
