@@ -12,18 +12,34 @@ and ring on the north edge. The behaviour at the ports is stated in the
 Senna-SPM interface document, and the structure in the Senna-SPM
 specification.
 
-The block is signed off: the whole sign-off run S4 (``make signoff`` from a
-clean checkout of commit 35850c3, release 1.1) ended in ``SIGNOFF PASS``. Every figure
-below comes from that run, its views (``make views``) and their read-back
-(``make views-readback``), unless it names another. The tables of pin loads,
+The block is signed off as release 1.2: the whole sign-off run S5 (``make
+signoff`` from a clean checkout of commit 5d6444b) rebuilt release 1.1 and
+ended in ``SIGNOFF PASS`` on the late-candidate ECO made on it. Release 1.2
+changes one rule at the ports. A candidate accepted D or more cycles after
+its tower's start is counted as a violation as before, but it is never
+compared, leaves with ``cand_out_keep`` set and drops no resident (Senna-SPM
+interface, section 4.1). Releases 1.0 and 1.1 compared it, so a source that
+overruns its towers sees different keep flags and dropped-candidate counts
+from release 1.2 on. Ports, latencies, counters, settings, resets and scan
+are unchanged.
+
+The ECO adds one gate inside the block. Its views (``make eco-views``, in
+``build/eco/handoff``) equal release 1.1's in LEF, SDC and scan chain order,
+and its timing models differ from release 1.1's by at most 0.44 ps at ss and
+0.19 ps at ff, with the block's area 6.256 um2 larger. The views were read
+back in run S5 (``make views-readback`` on the ECO folder). The figures below
+come from run S4 (``make signoff`` from a clean checkout of commit 35850c3,
+release 1.1), its views and their read-back, unless they name another, and
+hold for release 1.2 within those differences. The tables of pin loads,
 clock insertion and port times are printed by ``make datasheet-figures``
 (scripts/datasheet_figures.py) from those views and that run.
 
 1 Views
 =======
 
-``make views`` writes the views below into ``build/handoff`` from the final
-layout. Each timing view is written in a session that has its corner alone.
+``make views`` writes the views below into ``build/handoff`` from release
+1.1's final layout, and ``make eco-views`` writes the same files of release
+1.2 into ``build/eco/handoff``. Each timing view is written in a session that has its corner alone.
 
 ==============================  ===============================================================
 File                            Contents
@@ -565,4 +581,8 @@ Long data crossings                                     the point and candidate 
                                                         from the west pins to the east pins and carry most
                                                         of the data-buffer power (runs/repair_buffers.rst)
 SRAM timing and power                                   estimates (section 10)
+Late candidates                                         a late candidate still enters its slot as a tower
+                                                        member, which no later comparison reads; one in
+                                                        flight at a core reset is covered by release 1.1's
+                                                        reset runs, not by a case of the release 1.2 test
 ======================================================  ==================================================

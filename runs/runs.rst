@@ -105,6 +105,12 @@ S3V    76420af+  sign-off groups      +1.180    0      +0.064    n/a         n/a
 S4     35850c3   routed, sign-off     +1.327    0      +0.090    0           clean  525,381      runs/signoff_s4.rst
                  SIGNOFF PASS,
                  --release PASS
+X1     038fbf9   ECO, routed          n/a       n/a    n/a       0           0      not taken    runs/eco_late_candidate.rst
+X2     038fbf9+  ECO, finished,       n/a       n/a    n/a       0           0      525,388      runs/eco_late_candidate.rst
+                 views, own checks
+X3     fa89128   ECO sign-off         +1.327    0      +0.090    0           clean  525,388      runs/eco_late_candidate.rst
+                 (FAIL on record)
+S5     5d6444b   ECO, sign-off        +1.327    0      +0.090    0           clean  525,388      runs/eco_late_candidate.rst
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of
@@ -123,4 +129,11 @@ clock tree stage, with the flow's own slack on estimated wires, and are
 described in runs/clock_power.rst (D13 added 10,169 hold buffers, D15
 stopped when the disk was full, and D16 was stopped as a repeat). Run S3V is the
 sign-off groups power, ir, macros and slack on run S3's database with the
-SRAM view without internal power.
+SRAM view without internal power. Runs X1 to X3 are the late-candidate ECO of
+release 1.2 on a copy of run S4's database. X1 was the first run of the
+edit script, before the review of the change, and X2 the run after its
+fixes, through the finish stage, the views and the own checks; their DRC is
+the router's own. X3 was the ECO's whole sign-off run on X2's layout, which
+passed every group but record, since runs/signoff.csv had no rows of the
+ECO's configuration yet. Run S5 is release 1.2's make signoff from a clean
+checkout.

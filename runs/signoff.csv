@@ -19,3 +19,23 @@ senna_spm,setup_slack_ns,1.32749
 senna_spm,synth_cells,28119
 senna_spm,timed_endpoints,52455
 senna_spm,wire_length_um,3.93768e+06
+senna_spm-eco,bench_candidate_latency_cycles,37
+senna_spm-eco,bench_candidate_rate_mps,75
+senna_spm-eco,bench_point_latency_cycles,7
+senna_spm-eco,bench_point_rate_mps,300
+senna_spm-eco,bench_window_depth,32
+senna_spm-eco,candidate_latency_over_depth,5
+senna_spm-eco,cell_area_um2,525388
+senna_spm-eco,cell_power_mw,46.3937
+senna_spm-eco,core_area_um2,6.52106e+06
+senna_spm-eco,die_area_um2,7.00454e+06
+senna_spm-eco,excepted_endpoints,198
+senna_spm-eco,exceptions,11
+senna_spm-eco,hold_slack_ns,0.090036
+senna_spm-eco,max_delays_ns,13.333
+senna_spm-eco,period_ns,13.333
+senna_spm-eco,power_mw,110.605
+senna_spm-eco,setup_slack_ns,1.32749
+senna_spm-eco,synth_cells,28180
+senna_spm-eco,timed_endpoints,52455
+senna_spm-eco,wire_length_um,3.93769e+06

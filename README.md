@@ -11,18 +11,74 @@ counters. The block is one flat level, `senna_spm`, built in sky130
 
 ![Routed layout](runs/routed.png)
 
-The block is **signed off**: the whole sign-off run S4 (`make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 35850c3) ended in
-`SIGNOFF PASS`, with the cell-power goal met, and the project's own checks
-(`make checks`, the approved-cell check and their self-tests) and the
-read-back of the hand-off views passed on the same layout, so `make signoff`
-exited 0. The RTL is frozen at commit b0771a7: from there on an RTL change
-needs a reason from a report, a review or a failing test.
+The block is **signed off** as release 1.2: the whole sign-off run S5
+(`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+5d6444b) rebuilt release 1.1's database, applied the late-candidate ECO to
+it and ended in `SIGNOFF PASS` on the ECO's configuration, with the frozen
+group applicable and passing, and the project's own checks and the read-back
+of the hand-off views passed on the ECO layout, so `make signoff` exited 0.
+The RTL is frozen at commit b0771a7, and release 1.2's change stands as a
+patch in `eco/`.
+
+## Release 1.2
+
+Release 1.2 changes one rule of the track window (Senna-SPM interface,
+section 4.1). A candidate accepted D or more cycles after its tower's start
+is still counted as a violation, but it is never compared: it leaves with
+its keep flag set, D + 5 cycles after acceptance, and drops no resident.
+Releases 1.0 and 1.1 compared it with the members of its tower still held.
+
+The change is an ECO on release 1.1's routed database (runs/eco_late_candidate.rst):
+
+- rtl/, tb/, the constraints and the flow are release 1.1's, and `make`
+  still builds release 1.1's database (`make signoff-base` signs it off
+  alone). `make check-eco-base` checks that the rebuilt final DEF is run
+  S4's by its SHA-256.
+- `eco/late_candidate.patch` changes `input_active` in the track window and
+  adds the testbench's `test=late` run, the model's rule and two hand-worked
+  model cases. make applies it to a copy under `build/eco/src`. The patched
+  testbench fails on release 1.1's RTL (`make eco-bench-base`, 37 errors) and
+  passes on the patched RTL and on both netlists.
+- `flow/late_candidate_eco.tcl` adds one nor2b gate (`eco_late_gate`) in
+  front of `u_window.compare_active`'s D pin on a copy of release 1.1's final
+  database, with every start cell locked, and routes the three nets whose
+  pins changed. The finish stage and the views of release 1.1 then run on
+  it in `build/eco`.
+- `signoff/senna_spm_eco.toml` signs it off with release 1.1's limits,
+  modes, corners, workload, power settings and cell-power goal, a [frozen]
+  table on release 1.1's final DEF built in the same run, and goals on the
+  frozen figures.
+
+![Late-candidate ECO](runs/eco_late_candidate.png)
+
+The figures of release 1.1 and 1.2 are listed below, each from its whole
+sign-off run.
+
+| Figure | Release 1.1 (S4) | Release 1.2 (S5) |
+|---|---|---|
+| Cells added / removed / resized / moved (goals 1 / 0 / 0 / 0) | | 1 / 0 / 0 / 0 |
+| Nets rerouted (goal at most 4, metal fill as one) | | 3 |
+| Frozen: ports, pins, pin order, outline, clock tree, placement | | 0 changes each |
+| Setup, func, ss / tt / ff | +1.327 / +3.848 / +4.687 ns | +1.327 / +3.848 / +4.687 ns |
+| Setup, shift, ss / tt / ff | +5.032 / +11.905 / +14.715 ns | +5.032 / +11.905 / +14.715 ns |
+| Hold, func, ss / tt / ff | +0.381 / +0.188 / +0.091 ns | +0.381 / +0.188 / +0.091 ns |
+| Hold, shift, ss / tt / ff | +0.386 / +0.165 / +0.090 ns | +0.386 / +0.165 / +0.090 ns |
+| Cell power, goal at most 47.0 mW | 46.394 mW | 46.394 mW |
+| Block power (SRAMs at 8 mW each), IR drop | 110.60 mW, 0.039% | 110.60 mW, 0.039% |
+| Placed cells, cell area | 39,316, 525,381 um2 | 39,317, 525,388 um2 |
+| Worst SRAM input slew at ss | 0.460 ns | 0.460 ns |
+| Bench runs (sign-off bench), coverage, mutants | 10, 100% lines and branches, all caught | 11 (test=late added), 100%, all caught |
+
+Open: the same items as release 1.1 (below), and the weaknesses of the
+change listed in the design review (section 6): a late candidate still
+enters its slot as a tower member, and a late candidate in flight at a core
+reset is covered by the reset runs of release 1.1, not by `test=late`.
 
 ## Release 1.1
 
 Release 1.1 is the database that run S4 built from a clean checkout of
-commit 35850c3. It cuts the power of the block's own cells with the RTL and
+commit 35850c3. Every later commit rebuilds it with `make signoff-layout`
+and signs it off alone with `make signoff-base`. It cuts the power of the block's own cells with the RTL and
 the outline unchanged, and every limit of release 1.0 still holds.
 `signoff run signoff/senna_spm.toml --release` on that database ended in
 `SIGNOFF PASS senna_spm: 29 passed; not applicable: lock, frozen, rebuilt,
@@ -103,37 +159,38 @@ commit (or `make views` after `make signoff-layout`); they appear in
 
 ## Targets and results
 
-Each figure comes from run S4 (commit 35850c3) unless its source says
-otherwise; runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds
-the recorded figures.
+Each figure comes from run S5 (release 1.2, commit 5d6444b) unless its
+source says otherwise. Run S5 repeated every figure of run S4 (release 1.1)
+but for the ECO's one cell. Runs are listed in `runs/runs.rst`, and
+`runs/signoff.csv` holds the recorded figures of both configurations.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +1.33 ns (func), +5.03 ns (shift) | S4 sign-off |
-| Hold, every corner and mode | met | +0.091 ns (func), +0.090 ns (shift) at ff | S4 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S4 sign-off |
-| SRAM input slew | at most 0.5 ns at ss | 0.460 ns worst | make checks (sram-slew), S4 |
-| Cells | about 34,000 | 28,119 synthesized, 39,316 placed | S4 sign-off |
-| Cell area | | 525,381 um2 (364,978 um2 synthesized) | S4 sign-off, runs/cell_breakdown.rst (S1) |
+| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +1.33 ns (func), +5.03 ns (shift) | S5 sign-off |
+| Hold, every corner and mode | met | +0.091 ns (func), +0.090 ns (shift) at ff | S5 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S5 sign-off |
+| SRAM input slew | at most 0.5 ns at ss | 0.460 ns worst | make checks (sram-slew), S5 |
+| Cells | about 34,000 | 28,119 synthesized (release 1.1), 39,317 placed | S4 and S5 sign-off |
+| Cell area | | 525,388 um2 (364,978 um2 synthesized, release 1.1) | S5 sign-off, runs/cell_breakdown.rst (S1) |
 | Window depth | 16 to 32, nearest 34,000 cells | 32 (tower rate 2.34 MHz) | runs/window_depth.rst |
-| Point throughput | 300 M points/s | 300.0 M/s | bench test=workload, S4 |
-| Candidate throughput | 75 M candidates/s | 75.0 M/s | bench test=workload, S4 |
-| Point latency | at most 7 cycles | 7 | bench test=workload, S4 |
-| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S4 |
-| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.0% | S4 sign-off, make checks |
-| Clock tree | about 8 levels, 3 ns at ss | not met: 12 to 15 cells, 4.35 ns mean at ss, skew 0.51 ns, port skew 0.27 ns, clock-pin slew 134.9 ps at tt | S4 sign-off, runs/clock_power.rst |
-| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S4 |
-| Output registers | at the east end | every stream output within 200 um of its register (141 um worst) | make checks (output-registers), S4 |
-| View read-back | model port times within 20 ps of the block | 14.9 ps worst (inputs at ss), outputs within 7.6 ps | make views-readback, S4 |
-| Scan | 8 chains within 10% | 8 x 1392-1393 flops, shift simulation clean | make checks, S4 |
-| Clock gating | every stage, slot and counter bank | 96.15% of flops gated | make checks, S4 |
-| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S4 |
-| Static IR drop | under 3% per rail | 0.039% (0.70 mV, SRAMs at 8 mW, estimate) | S4 sign-off |
-| Hold buffers | under 8% of cell area | 2.69% | make checks, S4 |
-| Cell power | at most 47.0 mW (clock + sequential + combinational) | 46.39 mW (clock 11.53, sequential 15.55, combinational 19.32) | S4 sign-off, goals group |
-| Power | | 110.6 mW on the workload, typical corner, 64.2 mW of it in the SRAMs at 8 mW each (estimate) | S4 sign-off |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; all mutants killed | S4 sign-off |
-| DRC, LVS, antennas | clean | clean | S4 sign-off |
+| Point throughput | 300 M points/s | 300.0 M/s | bench test=workload, S5 |
+| Candidate throughput | 75 M candidates/s | 75.0 M/s | bench test=workload, S5 |
+| Point latency | at most 7 cycles | 7 | bench test=workload, S5 |
+| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S5 |
+| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.0% | S5 sign-off, make checks |
+| Clock tree | about 8 levels, 3 ns at ss | not met: 12 to 15 cells, 4.35 ns mean at ss, skew 0.51 ns, port skew 0.27 ns, clock-pin slew 134.9 ps at tt | S5 sign-off, runs/clock_power.rst |
+| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S5 |
+| Output registers | at the east end | every stream output within 200 um of its register (141 um worst) | make checks (output-registers), S5 |
+| View read-back | model port times within 20 ps of the block | 14.9 ps worst (inputs at ss), outputs within 7.6 ps | make views-readback, S5 |
+| Scan | 8 chains within 10% | 8 x 1392-1393 flops, shift simulation clean | make checks, S5 |
+| Clock gating | every stage, slot and counter bank | 96.15% of flops gated | make checks, S5 |
+| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S5 |
+| Static IR drop | under 3% per rail | 0.039% (0.70 mV, SRAMs at 8 mW, estimate) | S5 sign-off |
+| Hold buffers | under 8% of cell area | 2.69% | make checks, S5 |
+| Cell power | at most 47.0 mW (clock + sequential + combinational) | 46.39 mW (clock 11.53, sequential 15.55, combinational 19.32) | S5 sign-off, goals group |
+| Power | | 110.6 mW on the workload, typical corner, 64.2 mW of it in the SRAMs at 8 mW each (estimate) | S5 sign-off |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; all mutants killed, on the patched RTL | S5 sign-off |
+| DRC, LVS, antennas | clean | clean | S5 sign-off |
 
 The SRAM macros have a typical-only timing model and only a scalar power
 figure, so every SRAM timing, power and IR figure is an estimate. Open items and the known
@@ -150,7 +207,7 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants, synthesis, layout through placement, the approved-cell, floorplan and equivalence checks and the early sign-off run |
+| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants, the ECO's design and bench groups and model cases, synthesis, layout through placement, the approved-cell, floorplan and equivalence checks and the early sign-off run |
 | `make synth` | Synthesis on the approved cells (`WINDOW_DEPTH=N` to try another depth) |
 | `make place` | Floorplan, scan insertion, placement and stitching |
 | `make cts route eco finish` | Clock tree, routing, the ECO stage on the routed layout, fill, GDS and parasitics |
@@ -161,7 +218,11 @@ which also says which tool runs each step.
 | `make cell-breakdown` | Added and resized cells by kind and stage, from synthesis to the final layout |
 | `make power-breakdown` | The sign-off power table of a run by cell kind and unit, with data-buffer power by stage, net length and source (`POWER_TABLE`, `LAYOUT_DIR`, `RUN_NAME`; `power-breakdown-selftest` shows it failing on broken tables) |
 | `make sram-clock-report` | SRAM clock pin arrivals and slews against their lanes' flops at ss and ff, on the final layout |
-| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off run (`SIGNOFF_ARGS=--record` records it) and the project's own checks |
+| `make signoff` | Release 1.1's database from a clean checkout, the late-candidate ECO on it, the ECO's sign-off run (`SIGNOFF_ARGS=--record` records it), the project's own checks and the views' read-back on the ECO layout |
+| `make signoff-base` | Release 1.1's database and its sign-off alone, with the own checks |
+| `make eco-layout`, `eco-finish`, `eco-views`, `eco-checks` | The ECO's netlist edit, finish stage, hand-off views (`build/eco/handoff`) and own checks |
+| `make eco-bench-base`, `eco-bench-model` | The patched testbench on release 1.1's RTL, which must fail, and the patched model's hand-worked cases |
+| `make eco-picture` | Close-up of the ECO's gate and nets |
 
 `build/` should be a link to a folder outside the checkout.
 
@@ -185,6 +246,7 @@ section 11) give the details.
 | `flow/` | Floorplan, pins, power grid, scan, placement and later stages |
 | `scripts/` | Approved-cell list and its check (deliverables for the chip team), the project's own checks, the views' read-back |
 | `tools/` | Everything that names a particular tool |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `eco/` | The late-candidate change as a patch of the RTL and testbench, its make targets and a planted fault |
+| `signoff/` | Sign-off configurations (release 1.1 and the ECO), locked limits and open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run records, pictures and report excerpts |
