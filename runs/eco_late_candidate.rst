@@ -249,3 +249,12 @@ under build/ and the floorplan self-test passed too. runs/signoff.csv holds
 the 20 figures of the ECO's configuration beside those of release 1.1. Run
 X3, the same sign-off on the same layout before the record existed, gave
 every figure of run S5.
+
+``signoff run signoff/senna_spm_eco.toml --release`` on run S5's database
+and recorded figures ended::
+
+    PASS  frozen       6 of 6 items passed, 421 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 120 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS senna_spm-eco: 32 passed; not applicable: rebuilt, levels

@@ -111,6 +111,8 @@ X2     038fbf9+  ECO, finished,       n/a       n/a    n/a       0           0  
 X3     fa89128   ECO sign-off         +1.327    0      +0.090    0           clean  525,388      runs/eco_late_candidate.rst
                  (FAIL on record)
 S5     5d6444b   ECO, sign-off        +1.327    0      +0.090    0           clean  525,388      runs/eco_late_candidate.rst
+                 SIGNOFF PASS,
+                 --release PASS
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of

@@ -17,8 +17,11 @@ The block is **signed off** as release 1.2: the whole sign-off run S5
 it and ended in `SIGNOFF PASS` on the ECO's configuration, with the frozen
 group applicable and passing, and the project's own checks and the read-back
 of the hand-off views passed on the ECO layout, so `make signoff` exited 0.
-The RTL is frozen at commit b0771a7, and release 1.2's change stands as a
-patch in `eco/`.
+`signoff run signoff/senna_spm_eco.toml --release` on that database ended in
+`SIGNOFF PASS senna_spm-eco: 32 passed; not applicable: rebuilt, levels`,
+with the record group passing 22 of 22 items against runs/signoff.csv. The
+RTL is frozen at commit b0771a7, and release 1.2's change stands as a patch
+in `eco/`.
 
 ## Release 1.2
 
