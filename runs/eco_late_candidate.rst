@@ -183,8 +183,9 @@ test=late on release 1.1's RTL           BENCH FAIL (37 errors), as it must: eve
 Patched bench on the patched RTL         15 of 15 items, all 11 runs BENCH PASS (sign-off bench)
 Patched bench on both netlists           gatesim 22 of 22: the resynthesized netlist and the ECO's
                                          final netlist, four starts each
-Patched model, hand-worked cases         MODEL PASS (``make eco-bench-model``); release 1.1's
-                                         model fails five of their checks
+Patched model, hand-worked cases         MODEL PASS (``make eco-bench-model``). Run once against
+                                         release 1.1's model, they failed five checks; make does
+                                         not repeat that run
 Planted fault, late term removed         caught by test=window (73 errors)
 Mutants                                  passed; the draw holds the age test of input_late stuck at
                                          1, caught by test=late
@@ -258,3 +259,10 @@ and recorded figures ended::
     PASS  faults       1 of 1 items passed, 120 s
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS senna_spm-eco: 32 passed; not applicable: rebuilt, levels
+
+``make signoff-base`` on run S5's build folder (run S5B) signed off release
+1.1's database alone with release 1.1's configuration. It ended in
+``SIGNOFF PASS senna_spm: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, with the record group passing 22 of 22 items against
+release 1.1's rows of runs/signoff.csv, every figure equal to run S4's, and
+its own checks and read-back passing, so make exited 0 (68 minutes).

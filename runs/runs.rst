@@ -113,6 +113,8 @@ X3     fa89128   ECO sign-off         +1.327    0      +0.090    0           cle
 S5     5d6444b   ECO, sign-off        +1.327    0      +0.090    0           clean  525,388      runs/eco_late_candidate.rst
                  SIGNOFF PASS,
                  --release PASS
+S5B    5d6444b   release 1.1 alone,   +1.327    0      +0.090    0           clean  525,381      runs/eco_late_candidate.rst
+                 SIGNOFF PASS
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of
@@ -138,4 +140,5 @@ fixes, through the finish stage, the views and the own checks; their DRC is
 the router's own. X3 was the ECO's whole sign-off run on X2's layout, which
 passed every group but record, since runs/signoff.csv had no rows of the
 ECO's configuration yet. Run S5 is release 1.2's make signoff from a clean
-checkout.
+checkout, and run S5B is make signoff-base on S5's build folder, which signs
+off release 1.1's database alone with its own configuration.

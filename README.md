@@ -81,7 +81,9 @@ reset is covered by the reset runs of release 1.1, not by `test=late`.
 
 Release 1.1 is the database that run S4 built from a clean checkout of
 commit 35850c3. Every later commit rebuilds it with `make signoff-layout`
-and signs it off alone with `make signoff-base`. It cuts the power of the block's own cells with the RTL and
+and signs it off alone with `make signoff-base`, which on run S5's build
+folder ended in `SIGNOFF PASS senna_spm: 30 passed` with the record group
+passing 22 of 22 items (run S5B). It cuts the power of the block's own cells with the RTL and
 the outline unchanged, and every limit of release 1.0 still holds.
 `signoff run signoff/senna_spm.toml --release` on that database ended in
 `SIGNOFF PASS senna_spm: 29 passed; not applicable: lock, frozen, rebuilt,
