@@ -12,30 +12,26 @@ include flow/views.mk
 include tools/poppy.mk
 include tools/poppy_bench.mk
 include scripts/checks.mk
-include eco/eco.mk
 -include tb/bench.mk
 
 SIGNOFF_CONFIG := signoff/senna_spm.toml
 
-.PHONY: help ci ci-signoff ci-flow signoff signoff-base signoff-layout clean
+.PHONY: help ci ci-signoff ci-flow signoff signoff-layout clean
 
 help:
 	@echo "make ci           landing checks (the README's test command)"
 	@echo "make synth        synthesis on the approved cells"
 	@echo "make place        layout through detailed placement"
-	@echo "make signoff      release 1.1 from RTL to GDS, the late-candidate ECO on it, and its sign-off"
-	@echo "make signoff-base release 1.1 from RTL to GDS and its sign-off alone"
+	@echo "make signoff      RTL to GDS, the hand-off views and the sign-off with every own check"
 
 # ------------------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------------------
 
-# Sign-off groups that need only the sources, for release 1.1 and for the
-# patched sources of the ECO
-ci-signoff: eco-sources
+# Sign-off groups that need only the sources, and the model's hand-worked cases
+ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/ci_eco
-	$(MAKE) --no-print-directory eco-bench-model
+	$(MAKE) --no-print-directory bench-model
 
 # Synthesis and layout through placement, with the checks of each netlist
 ci-flow: check-approved-selftest synth place $(LAYOUT_DIR)/placed.v check-approved check-floorplan \
@@ -55,25 +51,13 @@ signoff-layout: cells synth place cts route eco finish views $(LAYOUT_DIR)/final
 # SIGNOFF_ARGS passes options such as --record to the sign-off run.
 SIGNOFF_ARGS ?=
 
-# Release 1.1 alone
-signoff-base: signoff-layout
+signoff: signoff-layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -v $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -1 build/signoff.log; \
 	$(MAKE) --no-print-directory check-approved checks checks-selftest \
 	    check-approved-selftest check-floorplan-selftest views-readback \
 	    views-readback-selftest || status=1; \
-	exit $$status
-
-# Release 1.1's database, the ECO on it and the ECO's sign-off, with the own
-# checks and the views' read-back on the ECO layout
-signoff: signoff-layout eco-synth eco-views
-	@status=0; \
-	signoff run $(ECO_CONFIG) -v $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 || status=1; \
-	tail -1 build/signoff_eco.log; \
-	$(ECO_MAKE) checks checks-selftest views-readback views-readback-selftest || status=1; \
-	$(MAKE) --no-print-directory check-eco-base check-eco-base-selftest eco-bench-base \
-	    eco-bench-model check-approved check-approved-selftest check-floorplan-selftest || status=1; \
 	exit $$status
 
 clean:

@@ -60,6 +60,7 @@
       "+test=workload",
       "+test=points",
       "+test=window",
+      "+test=late",
       "+test=ring +ring_phase_ns=3.1 +crossing=1",
       "+test=ring +ring_phase_ns=31.7",
       "+test=resets +ring_phase_ns=1.3",

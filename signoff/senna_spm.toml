@@ -120,3 +120,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 figure = "cell_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max    = 47.0
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+# A late candidate compared again, as in release 1.1
+[[fault]]
+patch = "tests/faults/late_term_removed.patch"
+fails = "bench"

@@ -592,6 +592,7 @@ package senna_model;
       resident_t newcomer;
       int        matching[$];
       bit        beaten;
+      bit        late;
 
       while (recent.size() > 0 && recent[0].edge_in <= edge_in - DEPTH)
         void'(recent.pop_front());
@@ -609,9 +610,12 @@ package senna_model;
       newcomer.dropped  = 0;
       newcomer.fields   = unpack_candidate(word);
 
-      if (tower >= 0 && !start) begin
-        if (edge_in - tower_start >= DEPTH)
-          violations.add(edge_in);
+      // Late candidates are counted, kept and never compared
+      late = tower >= 0 && !start && edge_in - tower_start >= DEPTH;
+      if (late)
+        violations.add(edge_in);
+
+      if (tower >= 0 && !start && !late) begin
         beaten = 0;
         foreach (recent[i]) begin
           if (recent[i].tower != tower || recent[i].dropped)

@@ -299,6 +299,28 @@ module senna_model_check;
     expect_equal("past edge kept", w.retire(2, 101), 1);
     expect_equal("violations", w.violations.total(), 1);
 
+    // Two late candidates weaker than a live resident
+    w = new(s);
+    w.handle(0, 0, 1, candidate(20, 8'hff, 16, 8'h00, 512));
+    w.handle(1, 2, 0, candidate(9, 8'hff, 16, 8'hff, 1024));
+    w.handle(2, DEPTH, 0, candidate(5, 8'hff, 16, 8'hff, 2048));
+    w.handle(3, DEPTH + 1, 0, candidate(3, 8'hff, 16, 8'hff, 2048));
+    expect_equal("weaker late: resident", w.retire(1, CAND_LATENCY + 2), 1);
+    expect_equal("weaker late: first", w.retire(2, CAND_LATENCY + DEPTH), 1);
+    expect_equal("weaker late: second", w.retire(3, CAND_LATENCY + DEPTH + 1), 1);
+    expect_equal("weaker late: dropped", w.discarded.total(), 0);
+    expect_equal("weaker late: violations", w.violations.total(), 2);
+
+    // Late candidate stronger than a live resident
+    w = new(s);
+    w.handle(0, 0, 1, candidate(20, 8'hff, 16, 8'h00, 512));
+    w.handle(1, 1, 0, candidate(5, 8'hff, 16, 8'hff, 1024));
+    w.handle(2, DEPTH, 0, candidate(9, 8'hff, 16, 8'hff, 2048));
+    expect_equal("stronger late: resident", w.retire(1, CAND_LATENCY + 1), 1);
+    expect_equal("stronger late: late", w.retire(2, CAND_LATENCY + DEPTH), 1);
+    expect_equal("stronger late: dropped", w.discarded.total(), 0);
+    expect_equal("stronger late: violations", w.violations.total(), 1);
+
     // Candidates before the first start are never compared
     w = new(s);
     w.handle(0, 0, 0, candidate(9, 8'hff, 16, 8'hff, 512));

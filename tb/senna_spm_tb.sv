@@ -1510,7 +1510,7 @@ module senna_spm_tb;
     plan_candidate(DEPTH - 1, 0, shaped(40, 8'hff, 500, 0), 0, "R9 at the contract edge");
     plan_candidate(DEPTH, 1, shaped(50, 8'hff, 600, 0), 1, "R9 start");
     plan_candidate(2 * DEPTH, 0, shaped(40, 8'hff, 600, 0), 1, "R9 one cycle past the edge");
-    plan_candidate(2 * DEPTH + 1, 0, shaped(30, 8'hff, 600, 0), 0, "R9 compared with the late one");
+    plan_candidate(2 * DEPTH + 1, 0, shaped(30, 8'hff, 600, 0), 1, "R9 late as well, not compared");
     play();
     drain();
     read_counters();
@@ -1556,6 +1556,85 @@ module senna_spm_tb;
     tower_cycles = DEPTH;
     drain();
     ring_snapshot_read(values);
+  endtask
+
+  // ===========================================================================
+  // Test: late candidates
+  // ===========================================================================
+
+  task automatic play_late_case(string name, longint violations, longint dropped);
+    play();
+    drain();
+    read_counters();
+    expect_counter(name, 13, dropped);
+    expect_counter(name, 14, violations);
+  endtask
+
+  task automatic test_late();
+    longint violations = 0;
+    longint dropped = 0;
+
+    // Late newcomer matching a live resident of higher, equal and lower quality.
+    // Were it compared, it would lose the first two and drop the third resident.
+    plan_candidate(0, 1, shaped(50, 8'h00, 0, 1700), 1, "higher resident, start");
+    plan_candidate(1, 0, shaped(60, 8'hff, 1800, 0), 1, "higher resident");
+    plan_candidate(DEPTH, 0, shaped(40, 8'hff, 1800, 0), 1, "higher resident, late newcomer");
+    play_late_case("higher resident", ++violations, dropped);
+
+    plan_candidate(0, 1, shaped(50, 8'h00, 0, 1700), 1, "equal resident, start");
+    plan_candidate(DEPTH - 1, 0, shaped(40, 8'hff, 1900, 0), 1, "equal resident");
+    plan_candidate(DEPTH, 0, shaped(40, 8'hff, 1900, 0), 1, "equal resident, late newcomer");
+    play_late_case("equal resident", ++violations, dropped);
+
+    plan_candidate(0, 1, shaped(50, 8'h00, 0, 1700), 1, "lower resident, start");
+    plan_candidate(16, 0, shaped(30, 8'hff, 2000, 0), 1, "lower resident");
+    plan_candidate(DEPTH, 0, shaped(40, 8'hff, 2000, 0), 1, "lower resident, late newcomer");
+    play_late_case("lower resident", ++violations, dropped);
+
+    // D - 1 after the start is compared, D and later are not
+    plan_candidate(0, 1, shaped(50, 8'hff, 2100, 0), 0, "edge, start");
+    plan_candidate(DEPTH - 1, 0, shaped(60, 8'hff, 2100, 0), 1, "edge, D - 1 after the start");
+    plan_candidate(DEPTH, 0, shaped(40, 8'hff, 2100, 0), 1, "edge, D after the start");
+    plan_candidate(DEPTH + 1, 0, shaped(70, 8'hff, 2100, 0), 1, "edge, D + 1 after the start");
+    plan_candidate(3 * DEPTH, 0, shaped(80, 8'hff, 2100, 0), 1, "edge, 3D after the start");
+    violations += 3;
+    dropped += 1;
+    play_late_case("contract edge", violations, dropped);
+
+    // A start right behind a late candidate. The new tower must see neither the
+    // late candidate nor the older resident, both stronger than its members.
+    plan_candidate(0, 1, shaped(50, 8'h00, 0, 2200), 1, "next tower, first start");
+    plan_candidate(5, 0, shaped(60, 8'hff, 2300, 0), 1, "next tower, old resident");
+    plan_candidate(DEPTH, 0, shaped(40, 8'hff, 2300, 0), 1, "next tower, late candidate");
+    plan_candidate(DEPTH + 1, 1, shaped(30, 8'hff, 2300, 0), 0, "next tower, start");
+    plan_candidate(DEPTH + 2, 0, shaped(35, 8'hff, 2300, 0), 0, "next tower, drops its start, then dropped");
+    plan_candidate(DEPTH + 3, 0, shaped(38, 8'hff, 2300, 0), 1, "next tower, drops the one ahead");
+    dropped += 2;
+    play_late_case("start after a late candidate", ++violations, dropped);
+
+    // A core reset closes the tower. Candidates more than D cycles after it and
+    // before the next start belong to no tower.
+    plan_candidate(0, 1, shaped(50, 8'hff, 2400, 0), 1, "reset, start");
+    plan_candidate(DEPTH, 0, shaped(40, 8'hff, 2400, 0), 1, "reset, late candidate");
+    play_late_case("late candidate before a core reset", ++violations, dropped);
+
+    core_reset(8.0 * ring_period_ns);
+    drain();
+    ring_wait_ready();
+    read_counters();
+    for (int n = 0; n < COUNTERS; n++)
+      expect_counter("core reset after a late candidate", n, 0);
+    violations = 0;
+    dropped = 0;
+
+    plan_candidate(0, 0, shaped(50, 8'hff, 2500, 0), 1, "after reset, no tower");
+    plan_candidate(1, 0, shaped(40, 8'hff, 2500, 0), 1, "after reset, no tower, duplicate");
+    plan_candidate(DEPTH + 2, 0, shaped(30, 8'hff, 2500, 0), 1, "after reset, no tower, D + 2 later");
+    plan_candidate(DEPTH + 3, 1, shaped(30, 8'hff, 2500, 0), 0, "after reset, start");
+    plan_candidate(DEPTH + 4, 0, shaped(40, 8'hff, 2500, 0), 1, "after reset, drops the start");
+    plan_candidate(2 * DEPTH + 3, 0, shaped(20, 8'hff, 2500, 0), 1, "after reset, late");
+    dropped += 1;
+    play_late_case("late candidate after a core reset", ++violations, dropped);
   endtask
 
   // ===========================================================================
@@ -2215,6 +2294,7 @@ module senna_spm_tb;
       "workload": test_workload();
       "points":   test_points();
       "window":   test_window();
+      "late":     test_late();
       "ring":     test_ring();
       "resets":   test_resets();
       "apply":    test_apply();

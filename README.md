@@ -11,17 +11,10 @@ counters. The block is one flat level, `senna_spm`, built in sky130
 
 ![Routed layout](runs/routed.png)
 
-The block is **signed off** as release 1.2: the whole sign-off run S5
-(`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-5d6444b) rebuilt release 1.1's database, applied the late-candidate ECO to
-it and ended in `SIGNOFF PASS` on the ECO's configuration, with the frozen
-group applicable and passing, and the project's own checks and the read-back
-of the hand-off views passed on the ECO layout, so `make signoff` exited 0.
-`signoff run signoff/senna_spm_eco.toml --release` on that database ended in
-`SIGNOFF PASS senna_spm-eco: 32 passed; not applicable: rebuilt, levels`,
-with the record group passing 22 of 22 items against runs/signoff.csv. The
-RTL is frozen at commit b0771a7, and release 1.2's change stands as a patch
-in `eco/`.
+Release 1.2 is signed off (run S5, below). Its rule is now part of the
+sources: rtl/ and tb/ hold release 1.2's RTL and testbench, and the next
+layout is built from them. Each release is rebuilt from its own commit, as
+the section on releases says.
 
 ## Release 1.2
 
@@ -31,26 +24,16 @@ is still counted as a violation, but it is never compared: it leaves with
 its keep flag set, D + 5 cycles after acceptance, and drops no resident.
 Releases 1.0 and 1.1 compared it with the members of its tower still held.
 
-The change is an ECO on release 1.1's routed database (runs/eco_late_candidate.rst):
-
-- rtl/, tb/, the constraints and the flow are release 1.1's, and `make`
-  still builds release 1.1's database (`make signoff-base` signs it off
-  alone). `make check-eco-base` checks that the rebuilt final DEF is run
-  S4's by its SHA-256.
-- `eco/late_candidate.patch` changes `input_active` in the track window and
-  adds the testbench's `test=late` run, the model's rule and two hand-worked
-  model cases. make applies it to a copy under `build/eco/src`. The patched
-  testbench fails on release 1.1's RTL (`make eco-bench-base`, 37 errors) and
-  passes on the patched RTL and on both netlists.
-- `flow/late_candidate_eco.tcl` adds one nor2b gate (`eco_late_gate`) in
-  front of `u_window.compare_active`'s D pin on a copy of release 1.1's final
-  database, with every start cell locked, and routes the three nets whose
-  pins changed. The finish stage and the views of release 1.1 then run on
-  it in `build/eco`.
-- `signoff/senna_spm_eco.toml` signs it off with release 1.1's limits,
-  modes, corners, workload, power settings and cell-power goal, a [frozen]
-  table on release 1.1's final DEF built in the same run, and goals on the
-  frozen figures.
+The change was an ECO on release 1.1's routed database
+(runs/eco_late_candidate.rst): one nor2b gate (`eco_late_gate`) in front of
+`u_window.compare_active`'s D pin, with every other cell locked, and a
+sign-off configuration of its own with a [frozen] table on release 1.1's
+final DEF. Release 1.2 is rebuilt and signed off by `make signoff` on a
+clean checkout of commit 5d6444b, which builds release 1.1's database,
+applies the ECO from `eco/` and signs it off, and release 1.1 alone by
+`make signoff-base` on that checkout. From the next commit on, the RTL
+change is merged into `rtl/` and the testbench change into `tb/`, the
+planted fault stands in `tests/faults/`, and `eco/` is gone.
 
 ![Late-candidate ECO](runs/eco_late_candidate.png)
 
@@ -212,7 +195,7 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants, the ECO's design and bench groups and model cases, synthesis, layout through placement, the approved-cell, floorplan and equivalence checks and the early sign-off run |
+| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants, the model's hand-worked cases, synthesis, layout through placement, the approved-cell, floorplan and equivalence checks and the early sign-off run |
 | `make synth` | Synthesis on the approved cells (`WINDOW_DEPTH=N` to try another depth) |
 | `make place` | Floorplan, scan insertion, placement and stitching |
 | `make cts route eco finish` | Clock tree, routing, the ECO stage on the routed layout, fill, GDS and parasitics |
@@ -223,11 +206,7 @@ which also says which tool runs each step.
 | `make cell-breakdown` | Added and resized cells by kind and stage, from synthesis to the final layout |
 | `make power-breakdown` | The sign-off power table of a run by cell kind and unit, with data-buffer power by stage, net length and source (`POWER_TABLE`, `LAYOUT_DIR`, `RUN_NAME`; `power-breakdown-selftest` shows it failing on broken tables) |
 | `make sram-clock-report` | SRAM clock pin arrivals and slews against their lanes' flops at ss and ff, on the final layout |
-| `make signoff` | Release 1.1's database from a clean checkout, the late-candidate ECO on it, the ECO's sign-off run (`SIGNOFF_ARGS=--record` records it), the project's own checks and the views' read-back on the ECO layout |
-| `make signoff-base` | Release 1.1's database and its sign-off alone, with the own checks |
-| `make eco-layout`, `eco-finish`, `eco-views`, `eco-checks` | The ECO's netlist edit, finish stage, hand-off views (`build/eco/handoff`) and own checks |
-| `make eco-bench-base`, `eco-bench-model` | The patched testbench on release 1.1's RTL, which must fail, and the patched model's hand-worked cases |
-| `make eco-picture` | Close-up of the ECO's gate and nets |
+| `make signoff` | The database from a clean checkout, its sign-off run (`SIGNOFF_ARGS=--record` records it), the project's own checks and the views' read-back |
 
 `build/` should be a link to a folder outside the checkout.
 
@@ -246,12 +225,11 @@ section 11) give the details.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Reference model and self-checking testbench (locked) |
-| `tests/cases/` | Test inputs written for this project |
+| `tests/` | Test inputs written for this project and planted faults |
 | `constraints/` | SDC of modes func and shift |
 | `flow/` | Floorplan, pins, power grid, scan, placement and later stages |
 | `scripts/` | Approved-cell list and its check (deliverables for the chip team), the project's own checks, the views' read-back |
 | `tools/` | Everything that names a particular tool |
-| `eco/` | The late-candidate change as a patch of the RTL and testbench, its make targets and a planted fault |
-| `signoff/` | Sign-off configurations (release 1.1 and the ECO), locked limits and open items |
+| `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run records, pictures and report excerpts |
