@@ -12,11 +12,16 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
+# The 75 MHz grade unless a grade's file sets the core period first
+if {![info exists ::core_period]} {
+    set ::core_period 13.333
+}
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk      -period 13.333 [get_ports clk]
+create_clock -name clk      -period $::core_period [get_ports clk]
 create_clock -name ring_clk -period 50.0   [get_ports ring_clk]
 
 set_clock_uncertainty -setup 0.40 [all_clocks]
@@ -92,7 +97,7 @@ set_output_delay {*}$ring -max 25.0 $ring_outputs
 # clk and ring_clk are asynchronous. Each crossing enters a two-stage
 # synchronizer or is held data whose load follows one, so its delay is bounded
 # by the shorter period and it has no hold relation.
-set crossing_bound 13.333
+set crossing_bound $::core_period
 
 # Asynchronous clocks: requests and the staging bank reach clk within one core period
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
