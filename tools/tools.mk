@@ -219,3 +219,10 @@ export CTS_TOOL_ARGS   := -max_skew 0.3 -no_gate_clones
 
 # Settings that the layout hooks source at every stage
 export LAYOUT_TOOL_TCL := $(abspath tools/layout.tcl)
+
+# ------------------------------------------------------------------------------
+# Simulator rules
+# ------------------------------------------------------------------------------
+
+include tools/poppy.mk
+include tools/poppy_bench.mk
