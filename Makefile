@@ -9,8 +9,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
-include tools/poppy.mk
-include tools/poppy_bench.mk
 include scripts/checks.mk
 -include tb/bench.mk
 

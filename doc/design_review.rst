@@ -266,13 +266,19 @@ only within one tower), a core reset during and after a late candidate, the
 violation counter (the late term and its register are unchanged), scan shift
 (only the functional D pin of the scan flop is rewired) and the netlist edit
 against the RTL diff in all 512 states of input_valid, input_start,
-tower_open and the 6-bit age. A scratch bench of six seeds (289,138
-candidates, 8,923 of them late, 240 resets) matched a model of the new rule.
+tower_open and the 6-bit age. A scratch bench of six seeds was also run
+against a model of the new rule and matched it, but that bench and its log
+were not kept, so it is not evidence that can be repeated. The runs of
+record are the testbench's test=late and test=window.
 
-The testbench change noted three weaknesses, which stay open. A late
-candidate still enters the window as a tower member, which is harmless
-because every later candidate of its tower is late and the next start clears
-the member flags. The model's own hand-worked cases (tb/senna_model_check.sv)
-hold no case that tells the two rules apart. The dropped-candidate counter
-of each late case is checked only by the model's comparison of every counter
-read, not by an explicit expected value.
+The testbench change noted three weaknesses. Commit 5d6444b closed two of
+them: the model's hand-worked cases (tb/senna_model_check.sv) now include
+cases that tell the two rules apart, and each late case checks the
+dropped-candidate counter against an explicit expected value. One stays
+open. A late candidate still enters the window as a tower member, which is
+harmless because every later candidate of its tower is late and the next
+start clears the member flags.
+
+Release 1.2's sources were later merged into rtl/ and tb/, so the ECO's
+folder, configuration and edit script named above are found at commit
+5d6444b, which rebuilds release 1.2.
