@@ -1,15 +1,18 @@
 # ==============================================================================
-# flow.sdc    Layout constraints, 100 MHz functional mode, scan enable free
+# flow.sdc    Layout constraints, functional mode at 100 MHz
 # ==============================================================================
 
-# One layout serves both grades, so it is built at the faster one. It is
-# timed in functional mode with scan_en left free, so that repair also meets
-# hold on the shift paths between flops. Sign-off times each mode from its
-# own file.
-set ::scan_enable_free 1
-
+# One layout serves both grades, so it is built at the faster one
 set constraints_dir [file dirname [file normalize [info script]]]
 if {![file exists [file join $constraints_dir func_100.sdc]]} {
     set constraints_dir [file normalize constraints]
 }
 source [file join $constraints_dir func_100.sdc]
+
+# Layout only: scan_en is left free, so that repair sizes its tree for slew
+# and repairs hold on the paths that it enables. Its setup is timed in the
+# flow's shift scenes. Mode func holds it at 0, so its 5.3 ns budget at
+# 10.0 ns binds no path of that mode, and timed here it bound the whole
+# layout (-1.71 ns at global route, run B0).
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]

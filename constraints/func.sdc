@@ -42,10 +42,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # timer's clock checks ignore case values and would see both clocks there
 set_disable_timing -from A1 -to X [get_cells u_ring_clock_mux*u_cell]
 
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
-    # Functional mode: flops take functional data and clock gates follow their enables
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Functional mode: flops take functional data and clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join $constraints_dir common.sdc]
 
