@@ -12,7 +12,9 @@ include flow/views.mk
 include scripts/checks.mk
 -include tb/bench.mk
 
-SIGNOFF_CONFIG := signoff/senna_spm.toml
+# One layout, signed off at both grades: 75 MHz and 100 MHz
+SIGNOFF_CONFIG     := signoff/senna_spm.toml
+SIGNOFF_CONFIG_100 := signoff/senna_spm_100.toml
 
 .PHONY: help ci ci-signoff ci-flow signoff signoff-layout clean
 
@@ -20,16 +22,21 @@ help:
 	@echo "make ci           landing checks (the README's test command)"
 	@echo "make synth        synthesis on the approved cells"
 	@echo "make place        layout through detailed placement"
-	@echo "make signoff      RTL to GDS, the hand-off views and the sign-off with every own check"
+	@echo "make signoff      RTL to GDS, the hand-off views, the sign-off of both grades and every own check"
 
 # ------------------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------------------
 
-# Sign-off groups that need only the sources, and the model's hand-worked cases
+# The RTL against release 1.2 at the ports, and the window's count
+RTL_CHECKS := check-lockstep check-lockstep-selftest check-window-count check-window-count-selftest
+
+# Sign-off groups that need only the sources, at both grades, the model's
+# hand-worked cases and the RTL checks
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory bench-model
+	signoff run $(SIGNOFF_CONFIG_100) --only design,bench --out build/signoff/ci_100
+	$(MAKE) --no-print-directory bench-model $(RTL_CHECKS)
 
 # Synthesis and layout through placement, with the checks of each netlist
 ci-flow: check-approved-selftest synth place $(LAYOUT_DIR)/placed.v check-approved check-floorplan \
@@ -45,17 +52,23 @@ ci:
 # Every stage from the RTL to the GDS and the hand-off views
 signoff-layout: cells synth place cts route eco finish views $(LAYOUT_DIR)/final.v
 
-# The sign-off run first, then the project's own checks; any failure fails
-# SIGNOFF_ARGS passes options such as --record to the sign-off run.
+# The sign-off runs of both grades first, then the project's own checks and
+# the reports of the run records; any failure fails. SIGNOFF_ARGS passes
+# options such as --record to both sign-off runs.
 SIGNOFF_ARGS ?=
 
 signoff: signoff-layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -v $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
-	tail -1 build/signoff.log; \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_100); do \
+	  log=build/signoff_$$(basename $$config .toml).log; \
+	  signoff run $$config -v $(SIGNOFF_ARGS) > $$log 2>&1 || status=1; \
+	  tail -1 $$log; \
+	done; \
 	$(MAKE) --no-print-directory check-approved checks checks-selftest \
 	    check-approved-selftest check-floorplan-selftest views-readback \
-	    views-readback-selftest || status=1; \
+	    views-readback-selftest $(RTL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory class-paths || status=1; \
+	$(MAKE) --no-print-directory class-paths CLASS_RUN=build/signoff/senna_spm CLASS_SDC=constraints/func.sdc || status=1; \
 	exit $$status
 
 clean:

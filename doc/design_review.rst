@@ -282,3 +282,51 @@ start clears the member flags.
 Release 1.2's sources were later merged into rtl/ and tb/, so the ECO's
 folder, configuration and edit script named above are found at commit
 5d6444b, which rebuilds release 1.2.
+
+7 The 100 MHz grade
+===================
+
+The timing plan of the 100 MHz grade (specification, section 6.3) and its
+RTL changes were read against the requirements and the interface document
+before the changes were committed, with the layout of run G1 as it then
+stood. The reading worked through a setting applied in mid-traffic, a start
+in the cycle after a late candidate, back-to-back candidates that drop each
+other, core resets alone in mid-traffic, the threshold's whole 4-bit range,
+scan shift through the new registers and hold on the new paths. The findings
+are listed below.
+
+=====  ========  ===========================================  ==============================================  ==========================================
+ID     Severity  Finding                                      Resolution                                      Covered by
+=====  ========  ===========================================  ==============================================  ==========================================
+H1     serious   With ``scan_en`` held at 0 in every mode of  The layout constraints leave ``scan_en`` free   Run G2: the ECO stage finds no miss, and
+                 the layout, repair replaced the scan-enable  and cut only its setup, which the shift scenes  sign-off's electrical group passes at both
+                 tree's buffers with weak cells (3.34 ns of   time                                            grades
+                 slew at ss), and the ECO stage stopped on
+                 175 pins over their limits
+H2     minor     Each of the eight input gates still drives   Not changed: the input gates meet setup at      Setup at ss at 10.0 ns, run G3 and the
+                 two clock cells, so it sees the clock about  10.0 ns, with the least margin of the block,   release run (class "window input gates")
+                 1 ns before its flops, and four of them      and the weakness is listed in the
+                 missed setup by up to 55 ps before the ECO   specification (section 6.3)
+                 stage in run G1
+H3     minor     The timing views were written from a mode    The views' functional mode leaves ``scan_en``   The views' read-back; integration notes
+                 that held ``scan_en`` at 0, so they lost     free again. Its setup is cut there as in the
+                 every arc of ``scan_en``                     layout, and the shift constraints time it
+H4     serious   Neither ``make signoff`` nor CI ran the      ``make signoff`` runs both configurations, and  make signoff; CI
+                 100 MHz configuration, so a 10.0 ns miss     CI runs the design and bench groups of the
+                 passed the 75 MHz run                        100 MHz one
+H5     minor     The specification's counts, the interface    Updated, and the runs have records              Documents; runs/runs.rst
+                 document's clock row and rates, and the run
+                 that the layout constraints cite were out
+                 of date or missing
+=====  ========  ===========================================  ==============================================  ==========================================
+
+Cases that hold, as worked through: an apply in mid-traffic (the copies load
+on one edge from one staging bank), every threshold from 0 to 15 against the
+old count, core and ring resets at any phase, and the read of a slot one
+cycle ahead, which was correct but was then dropped for its power (run G2).
+A side-by-side run of release 1.2 and the changed RTL on random traffic
+agreed at every port, and ``make check-lockstep`` now repeats such a run
+(three seeds of 200,000 cycles with core resets, ring resets, every setting
+and ``scan_mode`` changes), with a planted fault that must fail it. Not read:
+the final netlist's equivalence and the shift simulation through the new
+registers, which the release run covers.

@@ -19,7 +19,7 @@ listed in the table below.
 =====================  ====  =====  =====  =====================================
 Port                   Dir   Width  Edge   Timing
 =====================  ====  =====  =====  =====================================
-``clk``                in    1      north  core clock, 75 MHz
+``clk``                in    1      north  core clock, 75 or 100 MHz
 ``rst_n``              in    1      west   asynchronous, active low
 ``ptK_in_valid``       in    1      west   ``clk``, K = 0 to 3
 ``ptK_in_data``        in    64     west   ``clk``
@@ -480,10 +480,11 @@ Candidate after the tower's time (D cycles)     Counted as a violation, never co
 ===================
 
 The block accepts four points and one candidate in every clk cycle, which at
-75 MHz is 300 million points and 75 million candidates per second. Towers
-arrive at most once every D cycles (2.34 MHz at D = 32). Latencies are listed
-below, counted from the edge that accepts an item to the edge at which the
-receiver samples it.
+75 MHz is 300 million points and 75 million candidates per second, and at 100
+MHz 400 million points and 100 million candidates. Towers arrive at most once
+every D cycles (2.34 MHz at D = 32 and 75 MHz, 3.13 MHz at 100 MHz). Latencies
+are listed below, counted from the edge that accepts an item to the edge at
+which the receiver samples it.
 
 =============  ==================  =====================
 Stream         Latency, cycles     At D = 32

@@ -8,8 +8,9 @@ such block. Four point lanes remove duplicate space points found in the overlap
 zones between neighbouring sensor modules, and a track window removes track
 candidates that share too many clusters with a better candidate of the same
 trigger tower. The block is one flat hardened level, ``senna_spm``, built in
-sky130 on the approved subset of sky130_fd_sc_hd at 75 MHz, with eight
-512 x 32 SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8).
+sky130 on the approved subset of sky130_fd_sc_hd, with eight 512 x 32 SRAMs
+(sky130_sram_2kbyte_1rw1r_32x512_8). One layout is signed off in two grades,
+at 75 MHz and at 100 MHz, which differ only in the core clock.
 
 The behaviour at the ports and registers is stated in the Senna-SPM interface
 document, which is the reference for the model and the testbench. This
@@ -193,8 +194,8 @@ The clocks are listed below.
 ============  ============  ==============  ==============  =====================
 Clock         Port          Mode func       Mode shift      Reaches
 ============  ============  ==============  ==============  =====================
-``clk``       ``clk``       13.333 ns       40 ns           lanes, window, SRAMs,
-                                                            counters, settings
+``clk``       ``clk``       13.333 ns or    40 ns           lanes, window, SRAMs,
+                            10.0 ns                         counters, settings
 ``ring_clk``  ``ring_clk``  50 ns           not used        ring node
 ============  ============  ==============  ==============  =====================
 
@@ -263,23 +264,23 @@ would already bring the share under that bar.
 4 Memories and wrappers
 =======================
 
-The eight SRAMs sit behind ``sram_512x32``, clock gates behind
-``clock_gate``, the scan clock mux behind ``clock_mux``, and synchronizers
-behind ``sync_2ff`` and ``reset_sync``. Read data leaves an SRAM 0.38 to
-0.53 ns after the falling edge in its typical-only model, so every SRAM figure
-here is an estimate. At 13.333 ns the data therefore has about 6.1 ns to reach
-its register, less uncertainty and derate. The SRAM Liberty limits the slew
-on its address and mask inputs to 0.04 ns, which no cell meets, and sets
+The eight SRAMs sit behind ``sram_512x32``, clock gates behind ``clock_gate``,
+the scan clock mux behind ``clock_mux``, and synchronizers behind ``sync_2ff``
+and ``reset_sync``. Read data leaves an SRAM 0.38 to 0.53 ns after the falling
+edge in its typical-only model, so every SRAM figure here is an estimate. At
+13.333 ns the data therefore has about 6.1 ns to reach its register, and at
+10.0 ns about 4.5 ns, less uncertainty and derate. The SRAM Liberty limits the
+slew on its address and mask inputs to 0.04 ns, which no cell meets, and sets
 0.5 ns as its default. The flow uses a run-time copy of the view in which
 every SRAM input carries the 0.5 ns limit, drives every SRAM input off the
 street edge from a buffer of its own (section 5.2), and the sign-off
-configuration lists the address and mask pins as macro pin exceptions. The constraints set the cells'
-own limit of 1.5 ns for the whole design, because the timer takes no limit
-on a single pin from them, and 0.5 ns there made repair buffer some 7,000
-nets that only that limit bound. Sign-off therefore holds the SRAM inputs
-to 1.5 ns, and the own check ``sram-slew`` holds them to 0.5 ns on the
-extracted wires at ss. The SRAM abstract has no antenna figures, so the flow
-adds a gate area to each input pin in a run-time copy of the LEF.
+configuration lists the address and mask pins as macro pin exceptions. The
+constraints set the cells' own limit of 1.5 ns for the whole design, because
+the timer takes no limit on a single pin from them, and 0.5 ns there made
+repair buffer some 7,000 nets that only that limit bound. Sign-off therefore
+holds the SRAM inputs to 1.5 ns, and the own check ``sram-slew`` holds them to
+0.5 ns on the extracted wires at ss. The SRAM abstract has no antenna figures,
+so the flow adds a gate area to each input pin in a run-time copy of the LEF.
 
 5 Floorplan
 ===========
@@ -520,6 +521,65 @@ in P1 (a 512-to-1 selection after the decode and hash), and the SRAM read
 data, which has half a cycle. Placed timing at the slow corner, with scan
 flops, clock gates, 5% OCV and the uncertainty, must reach a worst slack no
 worse than -0.67 ns before the flow goes on to the clock tree.
+
+6.3 The 100 MHz grade
+---------------------
+
+The block has a second grade at 10.0 ns from the same layout, which is built
+and repaired at 10.0 ns and signed off at both periods. The port budgets are
+absolute delays of the same outside parts, so at 10.0 ns a point input has
+10.0 - 5.3 - 0.4 = 4.3 ns, a candidate 2.9 ns and an output 3.6 ns, less any
+clock latency that the register sees beyond the mean. The behaviour at the
+ports is the same, cycle for cycle, at both grades.
+
+Release 1.2's sign-off, timed at 10.0 ns, had 186 endpoints under zero at
+ss. Each class of path, the cause that its worst path shows and the change
+are listed below.
+
+======================  ===============================  =================================
+Class                   Cause                            Change
+======================  ===============================  =================================
+Window compare          The shared-layer count is four   The count is a thermometer code
+(``decide_match``)      full adders in series and a      from a sorting network of AND
+                        4-bit compare (4.4 ns of 8.9     and OR pairs, six deep. The
+                        at placement, run G0).           tower's threshold is held
+                                                         decoded, one bit for each value
+                                                         from 0 to 8, and selects a
+                                                         level of the code.
+Settings into the       The band registers sit at the    Each lane has its own copy of
+lanes (``p1_flag``,     ring node and fan out through    the bands and windows, loaded on
+``p1_read``, ``csb1``)  rebuffers to all four lanes      the same edge from the staging
+                        ahead of the decode's compare.   bank.
+Window input gate       The gate of the 128 data flops   Eight gates, each for 16 data
+                        saw the clock 1.64 ns before     flops.
+                        the mean, behind its own
+                        subtree, and the candidate
+                        valid has 2.9 ns less its
+                        setup (-0.08 ns at the clock
+                        tree stage, run G0).
+Window output data      The one-hot read of 32 slots     None. A read of the leaving slot
+(``out_data``) and      and the counters' increment      one cycle ahead (run G2) cost
+counter banks           met 10.0 ns once synthesis ran   128 flops and 0.9 mW at 75 MHz,
+(``bank_count``)        at that period.                  which broke the 47.0 mW goal.
+Layout constraints      With ``scan_en`` free, its       Its setup is left to the flow's
+                        5.3 ns budget into every scan    shift scenes (section 3.4).
+                        flop bound setup (-1.71 ns at
+                        global route, run G0).
+======================  ===============================  =================================
+
+Every change keeps the cycle at which the ports see each item. The copies of
+the settings load together, and an assertion checks them equal. The count
+is checked against the old rule for every set of shared layers and every
+threshold from 0 to 15 (``make check-window-count``), and release 1.2's RTL
+runs beside the new RTL on random traffic with settings, resets and mode
+changes, and must agree at every port in every cycle
+(``make check-lockstep``). The locked testbench runs at both periods.
+
+The clock tree is still up to 13 stages deep, with a mean latency of
+4.05 ns at ss (run G3).
+Each input gate still sees the clock about 1 ns before its flops, because
+the tree builder puts two cells below it, so the candidate valid keeps the
+least margin of the block at 10.0 ns.
 
 7 Verification
 ==============

@@ -114,6 +114,7 @@ check-floorplan-selftest: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/settings.txt
 
 early: $(LAYOUT_DIR)/placed.def
 	signoff run signoff/senna_spm.toml --early $(LAYOUT_DIR)/placed.def
+	signoff run signoff/senna_spm_100.toml --early $(LAYOUT_DIR)/placed.def --out build/signoff/early_100
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -9,7 +9,9 @@ module core_settings
   import senna_pkg::DEFAULT_Z_WINDOW;
   import senna_pkg::DEFAULT_THRESHOLD;
   import senna_pkg::DEFAULT_LANE_ENABLE;
-(
+#(
+  parameter int LANES = 4
+) (
   input  logic       clk,
   input  logic       rst_n,
 
@@ -27,10 +29,10 @@ module core_settings
   output logic       snapshot_load,
   output logic       core_ready,
 
-  output logic [2:0] phi_band,
-  output logic [2:0] z_band,
-  output logic [2:0] phi_window,
-  output logic [2:0] z_window,
+  output logic [LANES-1:0][2:0] phi_band,
+  output logic [LANES-1:0][2:0] z_band,
+  output logic [LANES-1:0][2:0] phi_window,
+  output logic [LANES-1:0][2:0] z_window,
   output logic [3:0] threshold,
   output logic [3:0] lane_enable
 );
@@ -82,21 +84,38 @@ module core_settings
   // Working settings
   // ---------------------------------------------------------------------------
 
+  // Each lane has its own copy of the bands and windows, placed beside its
+  // decode. The copies load on the same edge as one register would, so every
+  // lane takes a new setting in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phi_band    <= DEFAULT_PHI_BAND;
-      z_band      <= DEFAULT_Z_BAND;
-      phi_window  <= DEFAULT_PHI_WINDOW;
-      z_window    <= DEFAULT_Z_WINDOW;
+      phi_band    <= {LANES{DEFAULT_PHI_BAND}};
+      z_band      <= {LANES{DEFAULT_Z_BAND}};
+      phi_window  <= {LANES{DEFAULT_PHI_WINDOW}};
+      z_window    <= {LANES{DEFAULT_Z_WINDOW}};
       threshold   <= DEFAULT_THRESHOLD;
       lane_enable <= DEFAULT_LANE_ENABLE;
     end else if (apply_copy) begin
-      phi_band    <= staging_phi_band;
-      z_band      <= staging_z_band;
-      phi_window  <= staging_phi_window;
-      z_window    <= staging_z_window;
+      phi_band    <= {LANES{staging_phi_band}};
+      z_band      <= {LANES{staging_z_band}};
+      phi_window  <= {LANES{staging_phi_window}};
+      z_window    <= {LANES{staging_z_window}};
       threshold   <= staging_threshold;
       lane_enable <= staging_lane_enable;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // Checked out of reset only, because the copies start unknown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      for (int lane = 1; lane < LANES; lane++) begin
+        lane_copies_agree : assert ({phi_band[lane], z_band[lane], phi_window[lane], z_window[lane]} == {phi_band[0], z_band[0], phi_window[0], z_window[0]});
+      end
     end
   end
 

@@ -41,10 +41,10 @@ module ring_node
   input  logic        violation,
 
   output logic        core_ready,
-  output logic [2:0]  phi_band,
-  output logic [2:0]  z_band,
-  output logic [2:0]  phi_window,
-  output logic [2:0]  z_window,
+  output logic [3:0][2:0] phi_band,
+  output logic [3:0][2:0] z_band,
+  output logic [3:0][2:0] phi_window,
+  output logic [3:0][2:0] z_window,
   output logic [3:0]  threshold,
   output logic [3:0]  lane_enable
 );

@@ -86,10 +86,10 @@ module senna_spm #(
   // ---------------------------------------------------------------------------
 
   logic       core_ready;
-  logic [2:0] phi_band;
-  logic [2:0] z_band;
-  logic [2:0] phi_window;
-  logic [2:0] z_window;
+  logic [3:0][2:0] phi_band;
+  logic [3:0][2:0] z_band;
+  logic [3:0][2:0] phi_window;
+  logic [3:0][2:0] z_window;
   logic [3:0] threshold;
   logic [3:0] lane_enable;
 
@@ -154,10 +154,10 @@ module senna_spm #(
       .scan_en     (scan_en),
       .in_valid    (point_in_valid[lane]),
       .in_data     (point_in_data[lane]),
-      .phi_band    (phi_band),
-      .z_band      (z_band),
-      .phi_window  (phi_window),
-      .z_window    (z_window),
+      .phi_band    (phi_band[lane]),
+      .z_band      (z_band[lane]),
+      .phi_window  (phi_window[lane]),
+      .z_window    (z_window[lane]),
       .lane_enable (lane_enable[lane]),
       .out_valid   (point_valid[lane]),
       .out_data    (point_data[lane]),

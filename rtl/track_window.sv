@@ -29,7 +29,9 @@ module track_window #(
   import senna_pkg::CD_CLUSTER_LSB;
   import senna_pkg::DEFAULT_THRESHOLD;
 
-  localparam int AGE_BITS = $clog2(DEPTH + 1);
+  localparam int AGE_BITS         = $clog2(DEPTH + 1);
+  localparam int INPUT_GROUPS     = 8;
+  localparam int INPUT_GROUP_BITS = 128 / INPUT_GROUPS;
 
   // ---------------------------------------------------------------------------
   // Input register
@@ -38,7 +40,6 @@ module track_window #(
   logic         input_valid;
   logic         input_start;
   logic [127:0] input_data;
-  logic         input_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,15 +51,22 @@ module track_window #(
     end
   end
 
-  clock_gate u_gate_input (
-    .clk         (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
+  // The candidate valid comes late from the farther source, so each gate
+  // clocks only a group of the data flops near its pins. A gate that feeds a
+  // subtree of buffers sees the clock that much earlier than its flops.
+  for (genvar group = 0; group < INPUT_GROUPS; group++) begin : g_input
+    logic input_clk;
 
-  always_ff @(posedge input_clk) begin
-    input_data <= in_data;
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid),
+      .test_enable (scan_en),
+      .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      input_data[INPUT_GROUP_BITS*group +: INPUT_GROUP_BITS] <= in_data[INPUT_GROUP_BITS*group +: INPUT_GROUP_BITS];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -67,7 +75,8 @@ module track_window #(
 
   logic                tower_open;
   logic [AGE_BITS-1:0] tower_age;
-  logic [3:0]          tower_threshold;
+  logic [8:0]          threshold_select;
+  logic [8:0]          tower_select;
   logic                input_member;
   logic                input_active;
   logic                input_late;
@@ -85,11 +94,16 @@ module track_window #(
     end
   end
 
+  // The tower's threshold, decoded to one bit for each value from 0 to 8 so
+  // that the comparators select a level of their shared count. No bit is set
+  // above 8, which no count reaches.
+  assign threshold_select = (threshold <= 4'd8) ? 9'(1) << threshold : 9'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tower_threshold <= DEFAULT_THRESHOLD;
+      tower_select <= 9'(1) << DEFAULT_THRESHOLD;
     end else if (input_start) begin
-      tower_threshold <= threshold;
+      tower_select <= threshold_select;
     end
   end
 
@@ -182,7 +196,7 @@ module track_window #(
       .resident_mask     (slot_data[slot][CD_MASK_LSB +: 8]),
       .resident_clusters (slot_data[slot][CD_CLUSTER_LSB +: 96]),
       .resident_quality  (slot_data[slot][CD_QUALITY_LSB +: 8]),
-      .threshold         (tower_threshold),
+      .threshold_select  (tower_select),
       .match             (slot_match[slot]),
       .resident_wins     (slot_wins[slot])
     );
@@ -196,7 +210,7 @@ module track_window #(
     .resident_mask     (decide_data[CD_MASK_LSB +: 8]),
     .resident_clusters (decide_data[CD_CLUSTER_LSB +: 96]),
     .resident_quality  (decide_data[CD_QUALITY_LSB +: 8]),
-    .threshold         (tower_threshold),
+    .threshold_select  (tower_select),
     .match             (bypass_match),
     .resident_wins     (bypass_wins)
   );

@@ -267,3 +267,96 @@ check-sram-slew-selftest: $(CHECKS_CASES)/cases.log
 	@$(call expect_failure,sram-slew,$(CHECKS_CASES)/sram_missing.log,\
 	  $(call CHECK_SRAM_SLEW,$(CHECKS_CASES)/missing.def),missing)
 
+
+# ------------------------------------------------------------------------------
+# Paths by class
+# ------------------------------------------------------------------------------
+
+# The worst setup path of each timing class at ss and the worst hold path at
+# ff, on the parasitics of a sign-off run, as a report for the run records
+CLASS_RUN    ?= build/signoff/senna_spm-100
+CLASS_SDC    ?= constraints/func_100.sdc
+CLASS_REPORT ?= $(LAYOUT_DIR)/reports/class_paths_$(notdir $(CLASS_RUN)).txt
+CLASS_PATHS   = PATHS_DEF=$(FINAL_DEF) PATHS_LEFS="$(LAYOUT_LEFS)" PATHS_LIBS="$(1)" PATHS_SPEF=$(2) \
+                PATHS_SDC=$(CLASS_SDC) PATHS_DELAY=$(3) $(OPENROAD_RUN) scripts/class_paths.tcl
+
+.PHONY: class-paths
+class-paths: $(FINAL_DEF)
+	@mkdir -p $(dir $(CLASS_REPORT))
+	@set -o pipefail; { echo "Setup at ss, $(CLASS_SDC), parasitics of $(CLASS_RUN)"; \
+	   $(call CLASS_PATHS,$(SLEW_LIBS),$(CLASS_RUN)/parasitics/ss_100C_1v60.spef,max) | grep -v '^\[' && \
+	   echo "Hold at ff" && \
+	   $(call CLASS_PATHS,$(FAST_LIBS),$(CLASS_RUN)/parasitics/ff_n40C_1v95.spef,min) | grep -v '^\['; \
+	 } > $(CLASS_REPORT).part 2>&1 || { tail -3 $(CLASS_REPORT).part; exit 1; }
+	@mv $(CLASS_REPORT).part $(CLASS_REPORT)
+	@cat $(CLASS_REPORT)
+
+# ------------------------------------------------------------------------------
+# Ports against release 1.2
+# ------------------------------------------------------------------------------
+
+# Release 1.2's RTL, from the commit that merged it into the sources, with
+# every module renamed, runs beside the current RTL on one random stimulus
+# of traffic, settings, resets and mode changes. Every output must agree in
+# every cycle. The package is shared, so it must not have changed.
+LOCKSTEP_COMMIT  = ad896ba
+LOCKSTEP_DIR     = build/lockstep
+LOCKSTEP_SEEDS  ?= 1 2 3
+LOCKSTEP_CYCLES ?= 200000
+LOCKSTEP_FILES   = $(SIM_SRAM) $(SIM_CELLS) $(1) $(LOCKSTEP_DIR)/release.sv tests/lockstep/lockstep_tb.sv
+
+.PHONY: check-lockstep check-lockstep-selftest
+
+$(LOCKSTEP_DIR)/release.sv:
+	rm -rf $(LOCKSTEP_DIR)/release
+	mkdir -p $(LOCKSTEP_DIR)/release
+	git diff --quiet $(LOCKSTEP_COMMIT) -- rtl/senna_pkg.sv
+	git archive $(LOCKSTEP_COMMIT) rtl | tar -x -C $(LOCKSTEP_DIR)/release
+	rm $(LOCKSTEP_DIR)/release/rtl/senna_pkg.sv
+	modules=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $(LOCKSTEP_DIR)/release/rtl/*.sv); \
+	test -n "$$modules"; \
+	rename=$$(for module in $$modules; do printf 's/\\b%s\\b/release_%s/g;' $$module $$module; done); \
+	cat $(LOCKSTEP_DIR)/release/rtl/*.sv | sed -E "$$rename" > $@.part
+	grep -q '^module release_senna_spm' $@.part
+	mv $@.part $@
+
+# $(1) RTL files, $(2) seed
+LOCKSTEP_RUN = $(call simulate_rtl,lockstep_tb,$(call LOCKSTEP_FILES,$(1)),+seed=$(2) \
+               +cycles=$(LOCKSTEP_CYCLES) +mode_changes=$$(( $(2) % 2 )))
+
+check-lockstep: $(DESIGN_FILES) $(SIM_SRAM) $(LOCKSTEP_DIR)/release.sv tests/lockstep/lockstep_tb.sv
+	@$(foreach seed,$(LOCKSTEP_SEEDS),$(call run_check,lockstep,$(LOCKSTEP_DIR)/seed$(seed).log,\
+	  $(call LOCKSTEP_RUN,$(DESIGN_FILES),$(seed))) &&) true
+
+# Release 1.1's rule for late candidates, planted in a copy of the current
+# RTL, must fail
+check-lockstep-selftest: $(DESIGN_FILES) $(SIM_SRAM) $(LOCKSTEP_DIR)/release.sv tests/lockstep/lockstep_tb.sv
+	@rm -rf $(LOCKSTEP_DIR)/fault
+	@mkdir -p $(LOCKSTEP_DIR)/fault
+	@cp -r rtl $(LOCKSTEP_DIR)/fault/
+	@patch -s -d $(LOCKSTEP_DIR)/fault -p1 < tests/faults/late_term_removed.patch
+	@$(call expect_failure,lockstep,$(LOCKSTEP_DIR)/fault.log,\
+	  $(call LOCKSTEP_RUN,$(addprefix $(LOCKSTEP_DIR)/fault/,$(DESIGN_FILES)),1),differ from release 1.2)
+
+# ------------------------------------------------------------------------------
+# Window count
+# ------------------------------------------------------------------------------
+
+# The comparator's count of shared layers against every threshold, for every
+# set of shared layers
+WINDOW_COUNT_FILES = rtl/window_compare.sv tests/window/window_count_tb.sv
+
+.PHONY: check-window-count check-window-count-selftest
+
+check-window-count: $(WINDOW_COUNT_FILES)
+	@$(call run_check,window-count,$(LOCKSTEP_DIR)/window_count.log,\
+	  $(call simulate_rtl,window_count_tb,$(WINDOW_COUNT_FILES)))
+
+# One compare-exchange of the sorting network turned round must fail
+check-window-count-selftest: $(WINDOW_COUNT_FILES)
+	@mkdir -p $(LOCKSTEP_DIR)
+	@sed 's/{sorted\[6\] | sorted\[5\], sorted\[6\] & sorted\[5\]};/{sorted[6] \& sorted[5], sorted[6] | sorted[5]};/' \
+	  rtl/window_compare.sv > $(LOCKSTEP_DIR)/window_compare_fault.sv
+	@! cmp -s rtl/window_compare.sv $(LOCKSTEP_DIR)/window_compare_fault.sv
+	@$(call expect_failure,window-count,$(LOCKSTEP_DIR)/window_count_fault.log,\
+	  $(call simulate_rtl,window_count_tb,$(LOCKSTEP_DIR)/window_compare_fault.sv tests/window/window_count_tb.sv),cases wrong)
