@@ -7,12 +7,18 @@ set constraints_dir [file dirname [file normalize [info script]]]
 if {![file exists [file join $constraints_dir func_100.sdc]]} {
     set constraints_dir [file normalize constraints]
 }
-source [file join $constraints_dir func_100.sdc]
+# The views write the 75 MHz grade's constraints from this file as well
+if {[info exists ::slower_grade] && $::slower_grade} {
+    unset -nocomplain ::core_period
+    source [file join $constraints_dir func.sdc]
+} else {
+    source [file join $constraints_dir func_100.sdc]
+}
 
 # Layout only: scan_en is left free, so that repair sizes its tree for slew
 # and repairs hold on the paths that it enables. Its setup is timed in the
 # flow's shift scenes. Mode func holds it at 0, so its 5.3 ns budget at
 # 10.0 ns binds no path of that mode, and timed here it bound the whole
-# layout (-1.71 ns at global route, run B0).
+# layout (-1.71 ns at global route, run G0).
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]

@@ -10,7 +10,7 @@
 
 HANDOFF_COPIES = .gds .def .v _slow.spef _fast.spef
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_NAME),$(HANDOFF_COPIES) _powered.v .sdc \
-                   _shift.sdc .lef _slow.lib _fast.lib)
+                   _75.sdc _shift.sdc .lef _slow.lib _fast.lib)
 HANDOFF_CHAINS = $(HANDOFF_DIR)/$(HANDOFF_NAME)_scan_chains.txt
 VIEWS_FILES    = $(FINISH_OUTPUTS) flow/views.tcl $(STAGE_FILES)
 

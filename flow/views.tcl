@@ -16,10 +16,17 @@ if {$::env(VIEW_STEP) eq "abstract"} {
   load_design 6_final.odb 6_final.sdc
   read_modes
 
-  # Mode func is the layout's, with scan_en free, so the timing models hold
-  # the scan paths at the core clock too.
+  # Mode func is the layout's at 10.0 ns, with scan_en free but for its
+  # setup, which mode shift times, so the timing models hold the scan paths'
+  # hold at the core clock too. The 75 MHz grade's copy differs only in the
+  # period and the crossing bound.
   set_mode shift
   write_sdc -no_timestamp [file join $out ${name}_shift.sdc]
+  set ::slower_grade 1
+  read_sdc -mode func_75 $::env(TIMING_SDC)
+  set ::slower_grade 0
+  set_mode func_75
+  write_sdc -no_timestamp [file join $out ${name}_75.sdc]
   set_mode func
   write_sdc -no_timestamp [file join $out $name.sdc]
 

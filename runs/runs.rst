@@ -115,6 +115,15 @@ S5     5d6444b   ECO, sign-off        +1.327    0      +0.090    0           cle
                  --release PASS
 S5B    5d6444b   release 1.1 alone,   +1.327    0      +0.090    0           clean  525,381      runs/eco_late_candidate.rst
                  SIGNOFF PASS
+G0     c003c24+  global route         -0.08     n/a    n/a       0           n/a    not taken    runs/grade_100.rst
+                 (stopped at 10.0 ns
+                 floor)
+G1     4fac31c-  routed, ECO stage    -0.04     n/a    +0.106    0           n/a    not taken    runs/grade_100.rst
+                 (stopped)
+G2     4fac31c-  finished, sign-off   +0.082    0      +0.094    0           n/a    not taken    runs/grade_100.rst
+                 groups, both grades
+G3     4fac31c+  finished, sign-off   +0.275    0      +0.068    0           n/a    not taken    runs/grade_100.rst
+                 groups, both grades
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of
@@ -141,4 +150,9 @@ the router's own. X3 was the ECO's whole sign-off run on X2's layout, which
 passed every group but record, since runs/signoff.csv had no rows of the
 ECO's configuration yet. Run S5 is release 1.2's make signoff from a clean
 checkout, and run S5B is make signoff-base on S5's build folder, which signs
-off release 1.1's database alone with its own configuration.
+off release 1.1's database alone with its own configuration. Runs G0 to
+G3 build the layout at 10.0 ns (runs/grade_100.rst), and their setup is the
+worst at 10.0 ns: G0 at the clock tree stage on estimated wires, G1 in the
+flow's own timing at global route, G2 and G3 from the sign-off groups on the
+finished layout. A commit marked - is an earlier state of the RTL that the
+commit holds, with the read of the leaving slot one cycle ahead.
