@@ -22,10 +22,12 @@ foreach lef $::env(PATHS_LEFS) {
 foreach lib $::env(PATHS_LIBS) {
   read_liberty $lib
 }
+# The parasitics come first, so that the port budgets count from the mean
+# clock arrival on these wires, as sign-off's do
 read_def $::env(PATHS_DEF)
+read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
-read_spef $::env(PATHS_SPEF)
 
 # ------------------------------------------------------------------------------
 # Classes by endpoint

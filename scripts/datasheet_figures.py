@@ -72,13 +72,15 @@ def liberty_pins(text):
 
 
 def model_times(path):
-    times = {}
+    times = {"none": {}}
     for number, line in enumerate(read(path).splitlines(), 1):
         fields = line.split()
         if len(fields) != 4 or fields[1] not in ("setup", "hold", "early", "late"):
             fail(f"unparsed line {number} of {path}: {line}")
-        # A port with no arc of that kind, such as a reset's hold, reads none.
+        # A port with no arc of that kind, such as a reset's hold or the scan
+        # enable's setup, reads none.
         if fields[3] == "none":
+            times["none"].setdefault(fields[1], set()).add(fields[0])
             continue
         try:
             times.setdefault(fields[1], {})[fields[0]] = float(fields[3])
@@ -105,6 +107,15 @@ def group_range(values, pattern, names):
     if not chosen:
         fail(f"no port matches {pattern}")
     return min(chosen), max(chosen)
+
+
+def group_text(times, kind, pattern):
+    """The range of a port group, or none where every port of it has no arc."""
+    values = times.get(kind, {})
+    if not any(re.match(pattern, n) for n in values):
+        if any(re.match(pattern, n) for n in times["none"].get(kind, ())):
+            return "none"
+    return span(*group_range(values, pattern, values))
 
 
 def span(low, high, digits=2):
@@ -163,9 +174,9 @@ def main():
     for corner in CORNERS:
         times = model_times(os.path.join(readback, f"model_{corner}.txt"))
         for label, pattern in INPUT_GROUPS:
-            setup = group_range(times["setup"], pattern, times["setup"])
-            hold = group_range(times["hold"], pattern, times["hold"])
-            print(f"  {label:16s} {corner}  setup {span(*setup)}  hold {span(*hold)}")
+            setup = group_text(times, "setup", pattern)
+            hold = group_text(times, "hold", pattern)
+            print(f"  {label:16s} {corner}  setup {setup}  hold {hold}")
         for label, pattern in OUTPUT_GROUPS:
             early = group_range(times["early"], pattern, times["early"])
             late = group_range(times["late"], pattern, times["late"])
