@@ -122,8 +122,11 @@ G1     4fac31c-  routed, ECO stage    -0.04     n/a    +0.106    0           n/a
                  (stopped)
 G2     4fac31c-  finished, sign-off   +0.082    0      +0.094    0           n/a    not taken    runs/grade_100.rst
                  groups, both grades
-G3     4fac31c+  finished, sign-off   +0.275    0      +0.068    0           n/a    not taken    runs/grade_100.rst
+G3     4fac31c+  finished, sign-off   +0.275    0      +0.075    0           n/a    not taken    runs/grade_100.rst
                  groups, both grades
+S6     0c723fe   routed, sign-off     +0.275    0      +0.075    0           clean  519,077      runs/signoff_s6.rst
+                 of both grades,
+                 SIGNOFF PASS
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of
@@ -155,4 +158,6 @@ G3 build the layout at 10.0 ns (runs/grade_100.rst), and their setup is the
 worst at 10.0 ns: G0 at the clock tree stage on estimated wires, G1 in the
 flow's own timing at global route, G2 and G3 from the sign-off groups on the
 finished layout. A commit marked - is an earlier state of the RTL that the
-commit holds, with the read of the leaving slot one cycle ahead.
+commit holds, with the read of the leaving slot one cycle ahead. Run S6 is
+release 2.0's make signoff from a clean checkout, whose setup is the worst
+at 10.0 ns (+3.608 ns at 13.333 ns).
