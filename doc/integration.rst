@@ -4,42 +4,35 @@ Senna-SPM integration notes
 
 Senna-SPM is a hard block of sky130hd (sky130_fd_sc_hd on an approved cell
 subset) that removes duplicate space points and track candidates for one phi
-sector. It runs at 75 MHz on ``clk``, holds eight 512 x 32 SRAMs and takes its
-settings over a 20 MHz register ring. The chip places it once, feeds its met5
-supply pins from the chip's straps, and connects four point streams and one
-candidate stream on the west edge, their outputs on the east edge, and clocks
-and ring on the north edge. The behaviour at the ports is stated in the
-Senna-SPM interface document, and the structure in the Senna-SPM
-specification.
+sector. It holds eight 512 x 32 SRAMs and takes its settings over a 20 MHz
+register ring. The chip places it once, feeds its met5 supply pins from the
+chip's straps, and connects four point streams and one candidate stream on
+the west edge, their outputs on the east edge, and clocks and ring on the
+north edge. The behaviour at the ports is stated in the Senna-SPM interface
+document, and the structure in the Senna-SPM specification.
 
-The block is signed off as release 1.2: the whole sign-off run S5 (``make
-signoff`` from a clean checkout of commit 5d6444b) rebuilt release 1.1 and
-ended in ``SIGNOFF PASS`` on the late-candidate ECO made on it. Release 1.2
-changes one rule at the ports. A candidate accepted D or more cycles after
-its tower's start is counted as a violation as before, but it is never
-compared, leaves with ``cand_out_keep`` set and drops no resident (Senna-SPM
-interface, section 4.1). Releases 1.0 and 1.1 compared it, so a source that
-overruns its towers sees different keep flags and dropped-candidate counts
-from release 1.2 on. Ports, latencies, counters, settings, resets and scan
-are unchanged.
+One layout is delivered in two grades, which differ only in the clock on
+``clk``: 75 MHz (13.333 ns) and 100 MHz (10.0 ns). The ports, pins, views,
+latencies in cycles, counters, settings, resets and scan are the same at
+both, and so are the port budgets, which are absolute delays. The chip that
+runs the faster grade gives ``clk`` a 10.0 ns period and uses the 10.0 ns
+constraints, and nothing else changes at the ports.
 
-The ECO adds one gate inside the block. Its views (``make eco-views``, in
-``build/eco/handoff``) equal release 1.1's in LEF, SDC and scan chain order,
-and its timing models differ from release 1.1's by at most 0.44 ps at ss and
-0.19 ps at ff, with the block's area 6.256 um2 larger. The views were read
-back in run S5 (``make views-readback`` on the ECO folder). The figures below
-come from run S4 (``make signoff`` from a clean checkout of commit 35850c3,
-release 1.1), its views and their read-back, unless they name another, and
-hold for release 1.2 within those differences. The tables of pin loads,
-clock insertion and port times are printed by ``make datasheet-figures``
-(scripts/datasheet_figures.py) from those views and that run.
+The block is signed off at both grades as release 2.0: the whole sign-off
+run S6 (``make signoff`` from a clean checkout of commit 0c723fe) ended in
+``SIGNOFF PASS`` on both configurations, and its views were read back. The
+behaviour at the ports is release 1.2's, cycle for cycle, including its rule
+for late candidates (Senna-SPM interface, section 4.1). The figures below
+come from run S6, its views and their read-back, unless they name another
+run. The tables of pin loads, clock insertion and port times are printed by
+``make datasheet-figures`` (scripts/datasheet_figures.py) from those views
+and that run, and are the same with either grade's sign-off run.
 
 1 Views
 =======
 
-``make views`` writes the views below into ``build/handoff`` from release
-1.1's final layout, and ``make eco-views`` writes the same files of release
-1.2 into ``build/eco/handoff``. Each timing view is written in a session that has its corner alone.
+``make views`` writes the views below into ``build/handoff`` from the final
+layout. Each timing view is written in a session that has its corner alone.
 
 ==============================  ===============================================================
 File                            Contents
@@ -51,7 +44,8 @@ senna_spm.v                     Final netlist, logic cells only
 senna_spm_powered.v             Final netlist with supply ports, taps and antenna diodes, for LVS
 senna_spm_slow.spef             Parasitics at ss, maximum RC
 senna_spm_fast.spef             Parasitics at ff, minimum RC
-senna_spm.sdc                   Constraints of mode func, with ``scan_en`` free as in the layout
+senna_spm.sdc                   Constraints of mode func at 10.0 ns (100 MHz), as in the layout
+senna_spm_75.sdc                Constraints of mode func at 13.333 ns (75 MHz)
 senna_spm_shift.sdc             Constraints of mode shift
 senna_spm_slow.lib              Timing model at ss, 1.60 V, 100 C
 senna_spm_fast.lib              Timing model at ff, 1.95 V, -40 C
@@ -171,7 +165,7 @@ cells, so the first buffer of each ring input lies in the street, about
 460 um below its pin. The point and candidate input registers stand beside
 their lanes and the window, so their inputs carry long wires too. Each point
 and candidate output comes from its register in a band along the east edge,
-within 200 um of its pin (141 um at most), through a port buffer, so these
+within 200 um of its pin (136 um at most), through a port buffer, so these
 outputs carry little of the block's own wire. The pin loads and limits of
 the timing model at ss are listed below. The input slew limits are the
 design-wide limit of the block's constraints (1.5 ns) less the slew that the
@@ -182,15 +176,15 @@ sky130_fd_sc_hd__buf_4 on every input.
 ==============================  =====================  ==============================
 Pins                            Capacitance, fF        Limit
 ==============================  =====================  ==============================
-``ptK_in_*``                    12 to 207              1.21 ns slew at the pin
-``cand_in_*``                   17 to 124              1.35 ns slew at the pin
-``scan_*``, ``rst_n``           6 to 65                1.46 ns slew at the pin
-``ring_in_data``                58 to 107              1.42 ns slew at the pin
-``ring_rst_n``                  85                     1.41 ns slew at the pin
-``ptK_out_*``                   9 to 14 (own wire)     at most 67 fF of load
-``cand_out_*``                  10 to 15 (own wire)    at most 66 fF of load
-``scan_out``                    40 to 159 (own wire)   at most 151 fF of load
-``ring_out_data``               50 to 132 (own wire)   at most 119 fF of load
+``ptK_in_*``                    18 to 203              1.19 ns slew at the pin
+``cand_in_*``                   8 to 147               1.39 ns slew at the pin
+``scan_*``, ``rst_n``           6 to 194               1.44 ns slew at the pin
+``ring_in_data``                58 to 108              1.41 ns slew at the pin
+``ring_rst_n``                  78                     1.49 ns slew at the pin
+``ptK_out_*``                   10 to 16 (own wire)    at most 66 fF of load
+``cand_out_*``                  10 to 15 (own wire)    at most 67 fF of load
+``scan_out``                    9 to 162 (own wire)    at most 70 fF of load
+``ring_out_data``               54 to 100 (own wire)   at most 230 fF of load
 ==============================  =====================  ==============================
 
 4 Power
@@ -237,10 +231,17 @@ heights, and the chip's straps must then follow the moved ones.
 4.3 Power and IR drop
 ---------------------
 
-The block took 110.6 mW on the sustained workload at the typical corner in
-run S4: 46.4 mW in its own cells (11.5 mW of it in the clock tree) and
-64.2 mW in the SRAMs. The static IR drop of that run was 0.039% (0.70 mV) on
-the worse rail. Both rest on the assumptions below.
+The block's power on the sustained workload at the typical corner in run S6
+is listed below for each grade. The static IR drop was 0.039% (0.70 mV) on
+the worse rail. The figures rest on the assumptions that follow the table.
+
+=======  ============  ==================  ===========  =========
+Grade    Block, mW     Own cells, mW       Clock, mW    SRAMs, mW
+=======  ============  ==================  ===========  =========
+75 MHz   110.5         46.3                11.1         64.2
+100 MHz  123.9         59.7                14.4         64.2
+=======  ============  ==================  ===========  =========
+
 
 ==================================  ==============================================
 Assumption                          Reason
@@ -253,22 +254,22 @@ Activity of the sustained workload  four points and one candidate in every cycle
 ==================================  ==============================================
 
 The chip's own drop at the block's pins adds to the block's, and the two
-together must stay under 3% per rail. With the block's share of run S4, the
+together must stay under 3% per rail. With the block's share of run S6, the
 chip may drop up to 2.9% at the block's pins, provided every met5 strap is
 fed.
 
 5 Clocks
 ========
 
-The block has two clocks, ``clk`` (75 MHz, 13.333 ns) and ``ring_clk``
-(20 MHz, 50 ns, asynchronous to ``clk``). In mode shift ``clk`` runs at
+The block has two clocks, ``clk`` (75 MHz, 13.333 ns, or 100 MHz, 10.0 ns,
+by grade) and ``ring_clk`` (20 MHz, 50 ns, asynchronous to ``clk``). In mode shift ``clk`` runs at
 25 MHz (40 ns) and clocks the ring node too. Each has its own tree inside the
 block, built from the approved clock cells.
 
 The insertion delay of the trees is listed below in two forms. The model
 column gives the clock tree arcs of the timing models, from a sharp edge at
 the clock pin without derates, which is what the chip's tools read. The
-sign-off columns give the arrival at the register clock pins in run S4,
+sign-off columns give the arrival at the register clock pins in run S6,
 with sky130_fd_sc_hd__buf_4 driving the clock pin and the 5% derates, and the
 spread over all registers of the clock.
 
@@ -276,25 +277,24 @@ spread over all registers of the clock.
 Clock     Corner  Model, ns       Sign-off min / mean /    Spread, ns
                                   max, ns
 ========  ======  ==============  =======================  ==========
-clk       ss      3.56 to 4.17    4.07 / 4.35 / 4.58       0.51
-clk       ff      1.34 to 1.57    1.50 / 1.60 / 1.67       0.17
-ring_clk  ss      1.17 to 1.56    1.68 / 1.73 / 1.75       0.07
-ring_clk  ff      0.41 to 0.54    0.59 / 0.63 / 0.64       0.05
+clk       ss      3.22 to 3.77    3.75 / 4.05 / 4.30       0.55
+clk       ff      1.20 to 1.45    1.39 / 1.51 / 1.60       0.21
+ring_clk  ss      1.33 to 1.73    1.82 / 1.89 / 1.93       0.11
+ring_clk  ff      0.47 to 0.59    0.64 / 0.68 / 0.70       0.06
 ========  ======  ==============  =======================  ==========
 
-The registers on port paths lie within 0.27 ns of the mean arrival (port
+The registers on port paths lie within 0.264 ns of the mean arrival (port
 skew, worst corner), inside the 0.5 ns that sign-off allows. The tree is
 built by the flow's tree builder after the clock gates were placed at their
-registers (Senna-SPM specification, section 5.4): 12 to 15 cells from the
-pin to a register, counted through every buffer, inverter, gate and the mux,
-and 1,823 clock buffers and inverters in all. The SRAM clock pins arrive
-between 0.28 ns before and 0.19 ns after the mean of their lane's flops at
-ss (``make sram-clock-report``).
+registers (Senna-SPM specification, section 5.4), up to 13 cells from the pin
+to a register, counted through every buffer, inverter, gate and the mux. The
+SRAM clock pins arrive between 0.10 ns before and 0.19 ns after the mean of
+their lane's flops at ss (``make sram-clock-report`` on run S6's layout).
 
 The chip's tree should reach the block's ``clk`` pin earlier than the
 registers that talk to the block by the block's mean insertion delay, as the
 chip's timer finds it through the model with the chip's own driver (the
-model's arcs run from 3.56 to 4.17 ns at ss and 1.34 to 1.57 ns at ff for a
+model's arcs run from 3.22 to 3.77 ns at ss and 1.20 to 1.45 ns at ff for a
 sharp edge). The port budgets of section 6.1 count
 from that mean arrival. OpenROAD's tree builder reads the insertion delay
 from the timing model, unless its option ``-no_insertion_delay`` is given.
@@ -326,7 +326,12 @@ all                        shift  0 to 20          0 to 20
 =========================  =====  ===============  ================
 
 Clock uncertainty is 0.4 ns for setup and 0.05 ns for hold, and cells and
-nets carry 5% derates, 10% on the SRAMs.
+nets carry 5% derates, 10% on the SRAMs. The budgets are the same at both
+grades, since they are the delays of the same outside parts, so the chip's
+paths need no change for the faster grade. The block's own part of the
+period shrinks instead: after the uncertainty, a point input has 4.3 ns
+inside the block at 10.0 ns against 7.6 ns at 13.333 ns, a candidate input
+2.9 against 6.2 ns, and an output 3.6 against 6.9 ns.
 
 6.2 Timing model
 ----------------
@@ -334,9 +339,11 @@ nets carry 5% derates, 10% on the SRAMs.
 The Liberty models hold, for every input, setup and hold arcs against its
 clock pin, and for every output, clock-to-output arcs with early and late
 values, together with the clock tree arcs of section 5. They were written
-from the constraints of mode func with ``scan_en`` free, so the scan paths
-at the core clock are in the models too, and without the driving cells.
-Their properties are listed below.
+from the constraints of mode func at 10.0 ns without the driving cells, and
+serve both grades, since no arc depends on the period. ``scan_en`` is free
+in those constraints but its setup is cut, because mode func holds it at 0
+and mode shift times it (``senna_spm_shift.sdc``), so the models hold its
+hold arcs and no setup arc. Their properties are listed below.
 
 ==================================  ==============================================================
 Property                            Effect at the chip
@@ -361,20 +368,20 @@ outputs the earliest and latest arrival after that edge, with 20 fF of load.
 =====================  =================  =================  ==================  ==================
 Ports                  Setup ss, ns       Hold ss, ns        Setup ff, ns        Hold ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_in_*``           -2.68 to -0.04     1.91 to 3.32       -1.03 to -0.13      0.76 to 1.26
-``cand_in_*``          -2.59 to -0.15     2.62 to 3.22       -1.02 to -0.17      1.02 to 1.23
-``scan_in``            -2.34 to -1.05     1.93 to 3.01       -0.93 to -0.49      0.73 to 1.12
-``scan_en``            1.38               2.31               0.53                0.89
-``ring_in_data``       1.55 to 7.23       0.02 to 0.66       0.42 to 2.00        0.11 to 0.29
+``ptK_in_*``           -2.44 to -0.38     1.76 to 3.05       -0.96 to -0.25      0.74 to 1.24
+``cand_in_*``          -2.50 to -1.23     2.53 to 3.10       -0.98 to -0.52      0.98 to 1.23
+``scan_in``            -1.98 to -1.08     1.86 to 2.73       -0.80 to -0.53      0.75 to 1.06
+``scan_en``            none               1.03               none                0.49
+``ring_in_data``       1.48 to 6.55       0.27 to 0.93       0.26 to 1.90        0.17 to 0.39
 =====================  =================  =================  ==================  ==================
 
 =====================  =================  =================  ==================  ==================
 Ports                  Earliest ss, ns    Latest ss, ns      Earliest ff, ns     Latest ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_out_*``          4.99               6.07               1.79                2.16
-``cand_out_*``         4.93               5.96               1.78                2.15
-``scan_out``           4.93               6.48               1.79                2.33
-``ring_out_data``      2.30               3.37               0.81                1.18
+``ptK_out_*``          4.32               5.37               1.57                1.92
+``cand_out_*``         4.29               5.22               1.57                1.91
+``scan_out``           4.27               5.91               1.57                2.13
+``ring_out_data``      2.48               3.38               0.86                1.18
 =====================  =================  =================  ==================  ==================
 
 6.3 Read-back
@@ -392,13 +399,13 @@ against the LEF, and that no obstruction covers a pin. The resets are left
 out of the timing comparison, since the block bounds them by a maximum delay
 that a Liberty arc cannot hold.
 
-The largest differences of run S4 are listed below.
+The largest differences of run S6 are listed below.
 
 ======  ==========  ==========  ==========  ==========
 Corner  Setup, ps   Hold, ps    Late, ps    Early, ps
 ======  ==========  ==========  ==========  ==========
-ss      -14.6       +14.9       +5.2        -7.6
-ff      -2.3        +4.0        +1.8        -1.8
+ss      -16.2       +8.5        -3.4        +3.0
+ff      -2.1        +2.8        +1.6        -1.7
 ======  ==========  ==========  ==========  ==========
 
 Every port time agrees within the tolerance at both corners, and the GDS
@@ -409,7 +416,9 @@ extrapolated. In run S1 the output registers stood beside the lanes and the
 window, up to 2.6 mm from their pins, and one output with 88 fF of its own
 wire read 21.4 ps early in the ss model, beyond the tolerance; with the
 registers at the east edge the outputs agree within 8 ps, and the inputs,
-whose registers stay beside their lanes, within 14.9 ps (run S4).
+whose registers stay beside their lanes, within 16.2 ps (run S6). The
+read-back times the block from ``senna_spm.sdc`` (10.0 ns), and its port
+times do not depend on the period.
 
 7 Resets
 ========
@@ -498,8 +507,8 @@ every flop in order from ``scan_in[k]``.
 =====  ======  =====  ======  =====  ======  =====  ======
 Chain  Flops   Chain  Flops   Chain  Flops   Chain  Flops
 =====  ======  =====  ======  =====  ======  =====  ======
-0      1393    2      1393    4      1393    6      1393
-1      1393    3      1392    5      1393    7      1392
+0      1398    2      1398    4      1398    6      1398
+1      1398    3      1398    5      1398    7      1397
 =====  ======  =====  ======  =====  ======  =====  ======
 
 The tester drives ``rst_n`` and ``ring_rst_n`` directly in scan mode. The
@@ -517,7 +526,7 @@ figure below is an estimate:
 * the SRAM read path, whose data arrives after the falling edge and has half
   a cycle to its register,
 * hold at the SRAM inputs at ff,
-* the minimum period of the timing model (12.15 ns for ``clk`` at ss), which
+* the minimum period of the timing model (9.30 ns for ``clk`` at ss), which
   includes the SRAM paths,
 * the power and IR drop of section 4.3, which assume 8 mW for each SRAM in
   place of the view's own figure.
@@ -560,20 +569,24 @@ The items below are open for this hand-off. None of them is a sign-off item.
 Item                                                    State
 ======================================================  ==================================================
 Clock tree aim                                          about 8 levels and 3 ns were the aim; the tree has
-                                                        12 to 15 cells and 4.35 ns at ss in run S4 (11 to
-                                                        17 cells and 4.44 ns with the own tree of release
-                                                        1.0)
-Mode shift in the timing model                          the models are of mode func only
+                                                        up to 13 cells and 4.05 ns at ss in run S6 (12 to
+                                                        15 cells and 4.35 ns in release 1.2)
+Candidate input gates                                   each of the eight gates sees the clock about
+                                                        1.5 ns before the mean of the port registers,
+                                                        so ``cand_in_valid`` keeps the least setup
+                                                        margin of the block at 10.0 ns (+0.275 ns)
+Mode shift in the timing model                          the models are of mode func only, with no setup
+                                                        arc on ``scan_en``
 Reset arcs of the timing model                          not equivalent to the block's own reset bound
 LVS of the powered netlist against the GDS              not run on its own; sign-off's LVS passed on the
                                                         final netlist
 Antenna figures of the LEF                              taken from the router's abstract, not read back
 Input registers                                         beside their lanes, not at the west edge as first
                                                         planned (Senna-SPM specification, section 6.1), so
-                                                        the inputs carry up to 210 fF of the block's wire
+                                                        the inputs carry up to 203 fF of the block's wire
 SRAM input slew                                         sign-off holds the SRAM inputs to the design-wide
                                                         1.5 ns; the own check ``sram-slew`` holds them to
-                                                        0.5 ns (0.460 ns worst in run S4, with all 440
+                                                        0.5 ns (0.461 ns worst in run S6, with all 440
                                                         channel buffers kept from repair)
 SRAM clock pins                                         reported against their lanes' flops by ``make
                                                         sram-clock-report``, not judged by a check

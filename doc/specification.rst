@@ -256,10 +256,11 @@ placement. No chain ends on the first stage of a synchronizer.
 Every pipeline data register, every window slot, the bucket flops in groups
 of 32 and every counter bank are clocked through ``clock_gate`` (sdlclkp_4)
 with the stage's load condition as enable and ``scan_en`` as test enable.
-Valid flags, drop marks and handshake flops stay on the free clock. These
-are about 430 of 11,142 flops (3.9%), so at least 95% of the flops must be
-behind a clock gate. One ungated 64-bit stage in all four lanes (256 flops)
-would already bring the share under that bar.
+Valid flags, drop marks, handshake flops and the lanes' copies of the
+settings stay on the free clock. These are 470 of 11,183 flops (4.2%) in
+release 2.0, so at least 95% of the flops must be behind a clock gate. One
+ungated 64-bit stage in all four lanes (256 flops) would already bring the
+share under that bar.
 
 4 Memories and wrappers
 =======================
@@ -399,7 +400,10 @@ Core reset                            2                      1893 to 1899
 ================  =====  ===========  ==========  =========  ============
 
 The x ranges are those of the flops and SRAMs in run S3's placed layout.
-The lane and window rows include their input register gates. The input
+The lane and window rows include their input register gates. Release 2.0
+adds seven gates to the window, whose candidate input data has eight gates
+of 16 flops each, and 41 free flops, 36 for the lanes' copies of the
+settings and five for the window's decoded threshold (section 6.3). The input
 registers stay beside their lanes, the output registers stand in the bands
 at the east edge, about 1.8 mm east of the clock pin, and the lanes overlap
 in x.

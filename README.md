@@ -7,14 +7,101 @@ in the overlap zones between sensor modules, and a track window of 32
 candidates removes track candidates that share clusters with a better one of
 the same trigger tower. A register ring node at 20 MHz holds the settings and
 counters. The block is one flat level, `senna_spm`, built in sky130
-(sky130_fd_sc_hd on an approved cell subset) at 75 MHz.
+(sky130_fd_sc_hd on an approved cell subset).
+
+One layout is signed off in two grades, which differ only in the core clock.
+The grades are listed below.
+
+| Grade | Core clock (ss, 1.60 V, 100 C) | Points, candidates | Sign-off configuration |
+|---|---|---|---|
+| 75 MHz | 13.333 ns | 300 M/s, 75 M/s | `signoff/senna_spm.toml` (`senna_spm`) |
+| 100 MHz | 10.0 ns | 400 M/s, 100 M/s | `signoff/senna_spm_100.toml` (`senna_spm-100`) |
 
 ![Routed layout](runs/routed.png)
 
-Release 1.2 is signed off (run S5, below). Its rule is now part of the
-sources: rtl/ and tb/ hold release 1.2's RTL and testbench, and the next
-layout is built from them. Each release is rebuilt from its own commit, as
-the section on releases says.
+The block is **signed off at both grades** as release 2.0. The whole
+sign-off run S6 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit 0c723fe) built the layout and ended in `SIGNOFF PASS senna_spm:
+30 passed` and `SIGNOFF PASS senna_spm-100: 30 passed`, and every own check,
+self-test, RTL check and read-back of the hand-off views passed, so `make
+signoff` exited 0 (runs/signoff_s6.rst). `signoff run ... --release` on that
+database ended in `SIGNOFF PASS senna_spm: 31 passed` and `SIGNOFF PASS
+senna_spm-100: 31 passed` (not applicable: frozen, rebuilt, levels), with the
+record group passing 22 of 22 items of each against runs/signoff.csv.
+
+## Release 2.0
+
+Release 2.0 is the database that run S6 built from commit 0c723fe. The
+behaviour at the ports is release 1.2's, cycle for cycle, at both grades:
+point latency 7, candidate latency D + 5, window depth 32, every counter and
+setting. What changed, each with its run record:
+
+- Release 1.2's rule is merged into the sources: `rtl/` and `tb/` hold
+  release 1.2's RTL and testbench (the testbench is locked), and the ECO's
+  folder and configuration are gone.
+- The layout is built and repaired at 10.0 ns, and both configurations sign
+  it off (`signoff/senna_spm.layout.toml` holds their common part). The port
+  budgets stay absolute delays, so only the core period and the crossing
+  bound change (`constraints/func_100.sdc`).
+- Three RTL changes, each at the cause that the paths showed at 10.0 ns
+  (Senna-SPM specification, section 6.3; runs/grade_100.rst): the window's
+  shared-layer count is a sorting network's thermometer code with the
+  tower's threshold held decoded, in place of four full adders in series and
+  a compare; each lane has its own copy of the bands and windows; and the
+  candidate input data has eight clock gates of 16 flops in place of one.
+  A read of the leaving slot one cycle ahead was tried and dropped, since it
+  cost 0.9 mW at 75 MHz (run G2).
+- The layout constraints leave `scan_en` free but cut its setup, which the
+  shift scenes time; timed in mode func at 10.0 ns it bound the whole
+  layout (run G0).
+- `make check-lockstep` runs release 1.2's RTL beside the new RTL on random
+  traffic, settings, resets and mode changes, and every port must agree in
+  every cycle; `make check-window-count` checks the new count in every case.
+  The review of the plan and the changes is the design review, section 7.
+- `make signoff` runs both sign-off configurations, and `make class-paths`
+  reports the worst path of each timing class.
+- The hand-off views hold the constraints of both grades
+  (`senna_spm.sdc` at 10.0 ns, `senna_spm_75.sdc`, `senna_spm_shift.sdc`).
+
+The figures of release 2.0 at both grades are listed below against release
+1.2, each from its whole sign-off run.
+
+| Figure | Release 1.2 (S5), 75 MHz | Release 2.0 (S6), 75 MHz | Release 2.0 (S6), 100 MHz |
+|---|---|---|---|
+| Setup, func, ss / tt / ff | +1.327 / +3.848 / +4.687 ns | +3.608 / +4.812 / +5.162 ns | +0.275 / +1.487 / +1.948 ns |
+| Setup, shift, ss / tt / ff | +5.032 / +11.905 / +14.715 ns | +5.661 / +12.321 / +15.025 ns | +5.661 / +12.321 / +15.025 ns |
+| Hold, func, ss / tt / ff | +0.381 / +0.188 / +0.091 ns | +0.412 / +0.176 / +0.075 ns | +0.412 / +0.176 / +0.075 ns |
+| Hold, shift, ss / tt / ff | +0.386 / +0.165 / +0.090 ns | +0.321 / +0.130 / +0.068 ns | +0.321 / +0.130 / +0.068 ns |
+| Clock latency, ss / tt / ff (mean) | 4.35 / 2.40 / 1.60 ns | 4.05 / 2.26 / 1.51 ns | 4.05 / 2.26 / 1.51 ns |
+| Clock skew, port skew | 0.51, 0.27 ns | 0.55, 0.264 ns | 0.55, 0.264 ns |
+| Clock-pin slew at tt | 134.9 ps | 134.7 ps | 134.7 ps |
+| Cells synthesized, placed | 28,119 (release 1.1), 39,317 | 29,321, 38,777 | 29,321, 38,777 |
+| Cell area, flops | 525,388 um2, 11,142 | 519,077 um2, 11,183 | 519,077 um2, 11,183 |
+| Hold buffers | 3,308 (2.69% of cell area) | 1,451 (1.14%) | 1,451 (1.14%) |
+| Cell power (clock / sequential / combinational) | 46.394 mW (11.53 / 15.55 / 19.32) | 46.329 mW (11.09 / 16.00 / 19.24) | 59.657 mW (14.45 / 20.61 / 24.60) |
+| Cell power goal | at most 47.0 mW | at most 47.0 mW | at most 62.7 mW |
+| Block power (SRAMs at 8 mW each), IR drop | 110.60 mW, 0.039% | 110.54 mW, 0.039% | 123.88 mW, 0.039% |
+| Points, candidates | 300, 75 M/s | 300, 75 M/s | 400, 100 M/s |
+| Point and candidate latency | 7, 37 cycles | 7, 37 cycles | 7, 37 cycles |
+
+Open, none of them a sign-off item: the clock tree is still up to 13 stages
+deep (4.05 ns mean at ss), and each candidate input gate sees the clock
+about 1.5 ns before the mean of the port registers, so the candidate valid
+keeps the least setup margin of the block at 10.0 ns (+0.275 ns). The items
+of earlier releases below still stand, and the integration notes (section
+12) list them.
+
+## Releases and how to rebuild them
+
+Each release is rebuilt from a clean checkout of its commit, with `build/`
+a link to an empty folder outside the checkout.
+
+| Release | Commit | Command | Run |
+|---|---|---|---|
+| 2.0, both grades | 0c723fe | `make signoff` | S6 |
+| 1.2 | 5d6444b | `make signoff` (release 1.1's database and the late-candidate ECO on it) | S5 |
+| 1.1 | 5d6444b or 35850c3 | `make signoff-base` at 5d6444b, or `make signoff` at 35850c3 | S5B, S4 |
+| 1.0 | 76420af | `make signoff` | S3 |
 
 ## Release 1.2
 
@@ -30,10 +117,8 @@ The change was an ECO on release 1.1's routed database
 sign-off configuration of its own with a [frozen] table on release 1.1's
 final DEF. Release 1.2 is rebuilt and signed off by `make signoff` on a
 clean checkout of commit 5d6444b, which builds release 1.1's database,
-applies the ECO from `eco/` and signs it off, and release 1.1 alone by
-`make signoff-base` on that checkout. From the next commit on, the RTL
-change is merged into `rtl/` and the testbench change into `tb/`, the
-planted fault stands in `tests/faults/`, and `eco/` is gone.
+applies the ECO from that commit's `eco/` and signs it off. Release 2.0
+merged the change into `rtl/` and `tb/`.
 
 ![Late-candidate ECO](runs/eco_late_candidate.png)
 
@@ -63,9 +148,9 @@ reset is covered by the reset runs of release 1.1, not by `test=late`.
 ## Release 1.1
 
 Release 1.1 is the database that run S4 built from a clean checkout of
-commit 35850c3. Every later commit rebuilds it with `make signoff-layout`
-and signs it off alone with `make signoff-base`, which on run S5's build
-folder ended in `SIGNOFF PASS senna_spm: 30 passed` with the record group
+commit 35850c3. Commit 5d6444b rebuilds it with `make signoff-layout` and
+signs it off alone with `make signoff-base`, which on run S5's build folder
+ended in `SIGNOFF PASS senna_spm: 30 passed` with the record group
 passing 22 of 22 items (run S5B). It cuts the power of the block's own cells with the RTL and
 the outline unchanged, and every limit of release 1.0 still holds.
 `signoff run signoff/senna_spm.toml --release` on that database ended in
@@ -147,38 +232,41 @@ commit (or `make views` after `make signoff-layout`); they appear in
 
 ## Targets and results
 
-Each figure comes from run S5 (release 1.2, commit 5d6444b) unless its
-source says otherwise. Run S5 repeated every figure of run S4 (release 1.1)
-but for the ECO's one cell. Runs are listed in `runs/runs.rst`, and
-`runs/signoff.csv` holds the recorded figures of both configurations.
+Each figure comes from run S6 (release 2.0, commit 0c723fe) unless its
+source says otherwise, and holds at both grades where only one figure is
+given. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
+recorded figures of both configurations.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +1.33 ns (func), +5.03 ns (shift) | S5 sign-off |
-| Hold, every corner and mode | met | +0.091 ns (func), +0.090 ns (shift) at ff | S5 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S5 sign-off |
-| SRAM input slew | at most 0.5 ns at ss | 0.460 ns worst | make checks (sram-slew), S5 |
-| Cells | about 34,000 | 28,119 synthesized (release 1.1), 39,317 placed | S4 and S5 sign-off |
-| Cell area | | 525,388 um2 (364,978 um2 synthesized, release 1.1) | S5 sign-off, runs/cell_breakdown.rst (S1) |
-| Window depth | 16 to 32, nearest 34,000 cells | 32 (tower rate 2.34 MHz) | runs/window_depth.rst |
-| Point throughput | 300 M points/s | 300.0 M/s | bench test=workload, S5 |
-| Candidate throughput | 75 M candidates/s | 75.0 M/s | bench test=workload, S5 |
-| Point latency | at most 7 cycles | 7 | bench test=workload, S5 |
-| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S5 |
-| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.0% | S5 sign-off, make checks |
-| Clock tree | about 8 levels, 3 ns at ss | not met: 12 to 15 cells, 4.35 ns mean at ss, skew 0.51 ns, port skew 0.27 ns, clock-pin slew 134.9 ps at tt | S5 sign-off, runs/clock_power.rst |
-| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S5 |
-| Output registers | at the east end | every stream output within 200 um of its register (141 um worst) | make checks (output-registers), S5 |
-| View read-back | model port times within 20 ps of the block | 14.9 ps worst (inputs at ss), outputs within 7.6 ps | make views-readback, S5 |
-| Scan | 8 chains within 10% | 8 x 1392-1393 flops, shift simulation clean | make checks, S5 |
-| Clock gating | every stage, slot and counter bank | 96.15% of flops gated | make checks, S5 |
-| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S5 |
-| Static IR drop | under 3% per rail | 0.039% (0.70 mV, SRAMs at 8 mW, estimate) | S5 sign-off |
-| Hold buffers | under 8% of cell area | 2.69% | make checks, S5 |
-| Cell power | at most 47.0 mW (clock + sequential + combinational) | 46.39 mW (clock 11.53, sequential 15.55, combinational 19.32) | S5 sign-off, goals group |
-| Power | | 110.6 mW on the workload, typical corner, 64.2 mW of it in the SRAMs at 8 mW each (estimate) | S5 sign-off |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; all mutants killed, on the patched RTL | S5 sign-off |
-| DRC, LVS, antennas | clean | clean | S5 sign-off |
+| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +3.608 ns (func), +5.661 ns (shift) | S6 sign-off, `senna_spm` |
+| 100 MHz grade, ss 1.60 V 100 C | 10.0 ns | setup slack +0.275 ns (func) | S6 sign-off, `senna_spm-100` |
+| Hold, every corner and mode | met | +0.075 ns (func), +0.068 ns (shift) at ff | S6 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S6 sign-off |
+| SRAM input slew | at most 0.5 ns at ss | 0.461 ns worst | make checks (sram-slew), S6 |
+| Cells | about 34,000 | 29,321 synthesized, 38,777 placed | S6 sign-off |
+| Cell area | | 519,077 um2 (367,410 um2 synthesized) | S6 sign-off |
+| Window depth | 16 to 32, nearest 34,000 cells | 32 (tower rate 2.34 MHz at 75 MHz, 3.13 MHz at 100 MHz) | runs/window_depth.rst |
+| Point throughput | 300 M points/s (400 M at 100 MHz) | 300.0 and 400.0 M/s | bench test=workload, S6 |
+| Candidate throughput | 75 M candidates/s (100 M at 100 MHz) | 75.0 and 100.0 M/s | bench test=workload, S6 |
+| Point latency | at most 7 cycles | 7 | bench test=workload, S6 |
+| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S6 |
+| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 43.9% | S6 sign-off, make checks |
+| Clock tree | about 8 levels, 3 ns at ss | not met: up to 13 stages, 4.05 ns mean at ss, skew 0.55 ns, port skew 0.264 ns, clock-pin slew 134.7 ps at tt | S6 sign-off |
+| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S6 |
+| Output registers | at the east end | every stream output within 200 um of its register (136 um worst) | make checks (output-registers), S6 |
+| View read-back | model port times within 20 ps of the block | 16.2 ps worst (inputs at ss), outputs within 3.4 ps | make views-readback, S6 |
+| Scan | 8 chains within 10% | 8 x 1397-1398 flops, shift simulation clean | make checks, S6 |
+| Clock gating | every stage, slot and counter bank | 95.80% of flops gated | make checks, S6 |
+| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S6 |
+| Static IR drop | under 3% per rail | 0.039% (0.70 mV, SRAMs at 8 mW, estimate) | S6 sign-off |
+| Hold buffers | under 8% of cell area | 1.14% | make checks, S6 |
+| Cell power, 75 MHz | at most 47.0 mW (clock + sequential + combinational) | 46.33 mW (clock 11.09, sequential 16.00, combinational 19.24) | S6 sign-off, goals group |
+| Cell power, 100 MHz | at most 62.7 mW | 59.66 mW (clock 14.45, sequential 20.61, combinational 24.60) | S6 sign-off, goals group |
+| Power | | 110.5 mW at 75 MHz and 123.9 mW at 100 MHz on the workload, typical corner, 64.2 mW of it in the SRAMs at 8 mW each (estimate) | S6 sign-off |
+| Ports against release 1.2 | cycle for cycle | every port equal in 3 x 200,000 cycles | make check-lockstep, S6 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 99.3% branches; all mutants killed | S6 sign-off |
+| DRC, LVS, antennas | clean | clean | S6 sign-off |
 
 The SRAM macros have a typical-only timing model and only a scalar power
 figure, so every SRAM timing, power and IR figure is an estimate. Open items and the known
@@ -195,18 +283,20 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants, the model's hand-worked cases, synthesis, layout through placement, the approved-cell, floorplan and equivalence checks and the early sign-off run |
+| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants of the 75 MHz grade and design and bench of the 100 MHz grade, the model's hand-worked cases, the RTL checks, synthesis, layout through placement, the approved-cell, floorplan and equivalence checks and the early sign-off runs of both grades |
 | `make synth` | Synthesis on the approved cells (`WINDOW_DEPTH=N` to try another depth) |
 | `make place` | Floorplan, scan insertion, placement and stitching |
 | `make cts route eco finish` | Clock tree, routing, the ECO stage on the routed layout, fill, GDS and parasitics |
-| `make views` | Hand-off views in `build/handoff` (GDS, LEF, Liberty at ss and ff, netlists, SPEF, SDC, scan chain order) |
+| `make views` | Hand-off views in `build/handoff` (GDS, LEF, Liberty at ss and ff, netlists, SPEF, SDC of both grades and of mode shift, scan chain order) |
 | `make views-readback` | Reads the views back with the chip's tools and compares the models' port timing with the block's (`views-readback-selftest` shows it failing on broken views) |
 | `make datasheet-figures` | Prints the integration notes' tables of pin loads, clock insertion and port times from the views, the read-back and the sign-off run |
 | `make checks` | The project's own checks on the final layout: scan shift, known outputs after reset, hold-buffer area, clock gating, floorplan, SRAM input slew |
 | `make cell-breakdown` | Added and resized cells by kind and stage, from synthesis to the final layout |
 | `make power-breakdown` | The sign-off power table of a run by cell kind and unit, with data-buffer power by stage, net length and source (`POWER_TABLE`, `LAYOUT_DIR`, `RUN_NAME`; `power-breakdown-selftest` shows it failing on broken tables) |
 | `make sram-clock-report` | SRAM clock pin arrivals and slews against their lanes' flops at ss and ff, on the final layout |
-| `make signoff` | The database from a clean checkout, its sign-off run (`SIGNOFF_ARGS=--record` records it), the project's own checks and the views' read-back |
+| `make check-lockstep`, `check-window-count` | The RTL against release 1.2 at every port, and the window's count in every case (each with a `-selftest` that must fail) |
+| `make class-paths` | The worst setup path of each timing class at ss and the worst hold path at ff, on a sign-off run's parasitics (`CLASS_RUN`, `CLASS_SDC`) |
+| `make signoff` | The database from a clean checkout, the sign-off runs of both grades (`SIGNOFF_ARGS=--record` records them), the project's own checks, the RTL checks, the views' read-back and the paths by class |
 
 `build/` should be a link to a folder outside the checkout.
 
@@ -226,10 +316,10 @@ section 11) give the details.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Reference model and self-checking testbench (locked) |
 | `tests/` | Test inputs written for this project and planted faults |
-| `constraints/` | SDC of modes func and shift |
+| `constraints/` | SDC of modes func (both grades) and shift, and of the layout |
 | `flow/` | Floorplan, pins, power grid, scan, placement and later stages |
 | `scripts/` | Approved-cell list and its check (deliverables for the chip team), the project's own checks, the views' read-back |
 | `tools/` | Everything that names a particular tool |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `signoff/` | Sign-off configurations of both grades and their common part, locked limits and open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run records, pictures and report excerpts |
