@@ -536,9 +536,10 @@ absolute delays of the same outside parts, so at 10.0 ns a point input has
 clock latency that the register sees beyond the mean. The behaviour at the
 ports is the same, cycle for cycle, at both grades.
 
-Release 1.2's sign-off, timed at 10.0 ns, had 186 endpoints under zero at
-ss. Each class of path, the cause that its worst path shows and the change
-are listed below.
+Run S5's sign-off report of release 1.2 (mode func, ss) has 186 endpoints
+with less than 3.333 ns of slack at 13.333 ns, which would miss at 10.0 ns.
+Each class of path, the cause that its worst path shows (in that report, or
+in run G0 at 10.0 ns) and the change are listed below.
 
 ======================  ===============================  =================================
 Class                   Cause                            Change
