@@ -155,6 +155,20 @@ export POST_CTS_TCL           = $(PROJECT)/flow/cts.tcl
 export TIMING_SDC = $(SDC)
 export SHIFT_SDC  = $(PROJECT)/constraints/shift.sdc
 
+# Spare-cell groups for metal-only changes stand FIXED on a diamond lattice
+# of SPARE_PITCH um over the rows (Senna-SPM specification, section 5.5). They
+# are placed behind the clock tree, in its hook: placed before global
+# placement, they moved the tree builder's result from 4.05 to 5.1 ns at ss
+# and cost 2.1 mW at 75 MHz (runs M0 and M1). The plan lists every spare cell
+# and its site for the spare check.
+export SPARE_GROUP      = inv_2 inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 a21oi_2 o21ai_2 \
+                          mux2_2 mux2_2 xor2_2 dfrtp_1 diode_2
+export SPARE_TIE        = conb_1
+export SPARE_PITCH      = 135
+export SPARE_EDGE       = 25
+export SPARE_REACH      = 150
+export SPARE_PLAN       = $(WORK_HOME)/spare_plan.tsv
+
 # Ports held constant in every mode, whose nets repair leaves alone, and the
 # span in um above which their drivers get a drive of at least 8
 export STATIC_PORTS     = scan_mode

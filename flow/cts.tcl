@@ -5,6 +5,15 @@
 source [file join [file dirname [info script]] modes.tcl]
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spares go in once the tree stands, so that the tree is built as if
+# they were not there. The flops are held in place until the repair below,
+# so the groups keep clear of them, and other cells give way in legalization.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+# ------------------------------------------------------------------------------
 # Barred cells
 # ------------------------------------------------------------------------------
 

@@ -180,8 +180,9 @@ STAGE_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTIN
 # Clock tree
 # ------------------------------------------------------------------------------
 
-CTS_FILES    = $(LAYOUT_DIR)/placed.def flow/clock_builder.tcl flow/cts.tcl $(STAGE_FILES)
-CTS_SETTINGS = $(STAGE_SETTINGS) CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL
+CTS_FILES    = $(LAYOUT_DIR)/placed.def flow/clock_builder.tcl flow/cts.tcl flow/spare_cells.tcl $(STAGE_FILES)
+CTS_SETTINGS = $(STAGE_SETTINGS) CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL SPARE_GROUP \
+               SPARE_TIE SPARE_PITCH SPARE_EDGE SPARE_REACH
 
 cts: $(LAYOUT_DIR)/cts.def
 

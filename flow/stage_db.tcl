@@ -46,6 +46,21 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 947 "$channels SRAM channel buffers kept from repair"
 
+# The spare cells and their tie nets are kept from repair as well.
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spares
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_g*_tie_lo [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+utl::info FLW 948 "$spares spare cells kept from repair"
+
 # A net and an instance of one name stop netlist readers, so such a net takes
 # a suffix.
 set renamed 0

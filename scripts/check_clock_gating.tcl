@@ -58,6 +58,8 @@ proc clock_source {net} {
     set master [[$inst getMaster] getName]
     if {[[$driver getMTerm] getName] eq "GCLK"} {
       set kind gated
+    } elseif {[regexp {__conb_\d+$} $master]} {
+      set kind tied
     } elseif {[regexp {__(buf|clkbuf|bufbuf|clkinv|inv|bufinv|clkinvlp)_\d+$} $master]} {
       set kind [clock_source [[$inst findITerm A] getNet]]
     } elseif {[regexp {__mux2i?_\d+$} $master]} {
@@ -74,7 +76,11 @@ proc clock_source {net} {
 # Flops
 # ------------------------------------------------------------------------------
 
-set counts [dict create gated 0 free 0 open 0 other 0]
+# Spare flops have their clock on their group's tie and clock nothing, so
+# they are counted apart and left out of the share. A working flop with a
+# tied clock is a fault.
+set counts [dict create gated 0 free 0 open 0 other 0 tied 0]
+set spares 0
 set free_groups [dict create]
 set strays {}
 foreach inst [$block getInsts] {
@@ -90,6 +96,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set kind [clock_source [$clock getNet]]
+  if {$kind eq "tied" && [string match spare_g* [$inst getName]]} {
+    incr spares
+    continue
+  }
   dict incr counts $kind
   if {$kind eq "free"} {
     regsub -all {\\?\[\d+\\?\]} [$inst getName] {[*]} group
@@ -115,7 +125,7 @@ foreach {group count} [lsort -integer -decreasing -stride 2 -index 1 $free_group
   puts [format "  %6d  %s" $count $group]
 }
 
-set figure "[format %.2f $share]% of $total flops behind a clock gate, [dict get $counts free] on a free clock"
+set figure "[format %.2f $share]% of $total flops behind a clock gate, [dict get $counts free] on a free clock, $spares spare flops with a tied clock left out"
 if {[llength $strays] > 0} {
   puts "FAIL clock-gating: $figure, [llength $strays] behind cells that are no buffer, gate or mux: [join [lrange $strays 0 4] {, }]"
   exit 1

@@ -592,7 +592,13 @@ set enabled [expr {$scan_en eq "NULL" ? {} : [reach [list [$scan_en getNet]] SCE
 if {[llength $enabled] != [dict size $flops]} {
   lappend problems "scan_en reaches [llength $enabled] of [dict size $flops] scan enables"
 }
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    incr spares
+  }
+}
 result chains [expr {[llength $problems] == 0}] \
-  "[dict size $flops] scan flops in $chains chains of $lengths[expr {[llength $problems] ? ": [join [lrange $problems 0 4] {; }]" : ""}]"
+  "[dict size $flops] scan flops in $chains chains of $lengths, $spares spare flops outside them[expr {[llength $problems] ? ": [join [lrange $problems 0 4] {; }]" : ""}]"
 
 finish

@@ -35,6 +35,7 @@ set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set hold_masters [dict create]
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -44,6 +45,9 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_g* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[regexp $pattern [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
@@ -60,8 +64,8 @@ dict for {master count} $hold_masters {
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
-set figure [format "%.2f%% of %.0f um2 of cells in %d hold buffers (%.0f um2)" \
-  $share $cell_area $hold_count $hold_area]
+set figure [format "%.2f%% of %.0f um2 of cells (%.0f um2 of spares among them) in %d hold buffers (%.0f um2)" \
+  $share $cell_area $spare_area $hold_count $hold_area]
 if {$share >= $limit} {
   puts "FAIL hold-area: $figure, limit under $limit%"
   exit 1

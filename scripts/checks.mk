@@ -199,6 +199,54 @@ check-clock-gating-selftest: $(CHECKS_CASES)/cases.log
 	  $(call CHECK_GATING,$(CHECKS_CASES)/missing.def),missing)
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The clock tree stage writes the plan of every spare cell and its site. The
+# check runs on the layout behind the tree, where the spares first stand, and
+# on the final layout, unless SPARES_DEFS names others.
+SPARES_PLAN     ?= $(LAYOUT_DIR)/spare_plan.tsv
+SPARES_DEFS     ?= $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/final.def
+SPARES_REACH_UM := 150
+SPARES_CASES     = $(CHECKS_DIR)/spares_cases
+SPARES_CASE_LIST = moved_cell:groups unfixed_cell:groups untied_input:ties loaded_output:loads \
+                   missing_group:groups
+
+# $(1) layout, $(2) plan, $(3) reach bound if not the usual
+CHECK_SPARES = SPARES_DEF=$(1) SPARES_LEFS="$(LAYOUT_LEFS)" SPARES_PLAN=$(2) \
+               SPARES_REACH_UM=$(or $(3),$(SPARES_REACH_UM)) $(OPENROAD_RUN) scripts/check_spares.tcl
+
+.PHONY: check-spares check-spares-selftest
+
+check-spares: $(SPARES_DEFS)
+	@mkdir -p $(CHECKS_DIR); status=0; for def in $(SPARES_DEFS); do \
+	  log=$(CHECKS_DIR)/spares_$$(basename $$def .def).log; \
+	  $(call run_check,spares,$$log,$(call CHECK_SPARES,$$def,$(SPARES_PLAN))) || status=1; \
+	  grep -E '^(PASS|FAIL) reach:|REPORT area:' $$log | sed "s|^|  $$(basename $$def): |"; \
+	done; exit $$status
+
+# A cell moved by a site, a cell no longer fixed, an input off its tie, an
+# output driving a working cell, a whole group taken out, a reach bound that
+# registers break, an unparsed plan and a missing layout, each made from the
+# layout behind the tree
+check-spares-selftest: $(LAYOUT_DIR)/cts.def
+	@rm -rf $(SPARES_CASES)
+	@mkdir -p $(SPARES_CASES)
+	@CASES_DEF=$< CASES_LEFS="$(LAYOUT_LEFS)" CASES_DIR=$(SPARES_CASES) \
+	  $(OPENROAD_RUN) scripts/check_spares_cases.tcl > $(SPARES_CASES)/cases.log 2>&1 || \
+	  { tail -20 $(SPARES_CASES)/cases.log; exit 1; }
+	@$(foreach case,$(SPARES_CASE_LIST),\
+	  $(call expect_failure,$(word 2,$(subst :, ,$(case))),$(SPARES_CASES)/$(word 1,$(subst :, ,$(case))).log,\
+	    $(call CHECK_SPARES,$(SPARES_CASES)/$(word 1,$(subst :, ,$(case))).def,$(SPARES_PLAN)),) &&) true
+	@$(call expect_failure,reach,$(SPARES_CASES)/reach.log,\
+	  $(call CHECK_SPARES,$<,$(SPARES_PLAN),100),limit 100 um)
+	@sed '3s/\t[0-9]*\t/\tx\t/' $(SPARES_PLAN) > $(SPARES_CASES)/unparsed_plan.tsv
+	@$(call expect_failure,inputs,$(SPARES_CASES)/unparsed_plan.log,\
+	  $(call CHECK_SPARES,$<,$(SPARES_CASES)/unparsed_plan.tsv),unparsed line)
+	@$(call expect_failure,inputs,$(SPARES_CASES)/missing.log,\
+	  $(call CHECK_SPARES,$(SPARES_CASES)/missing.def,$(SPARES_PLAN)),missing)
+
+# ------------------------------------------------------------------------------
 # Floorplan and scan targets on the final layout
 # ------------------------------------------------------------------------------
 
@@ -307,7 +355,11 @@ LOCKSTEP_FILES   = $(SIM_SRAM) $(SIM_CELLS) $(1) $(LOCKSTEP_DIR)/release.sv test
 
 .PHONY: check-lockstep check-lockstep-selftest
 
+# A shallow clone or a release archive lacks the commit, so the check names
+# it and stops.
 $(LOCKSTEP_DIR)/release.sv:
+	@git cat-file -e $(LOCKSTEP_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "FAIL lockstep: commit $(LOCKSTEP_COMMIT), which holds release 1.2's RTL, is not in the history"; exit 1; }
 	rm -rf $(LOCKSTEP_DIR)/release
 	mkdir -p $(LOCKSTEP_DIR)/release
 	git diff --quiet $(LOCKSTEP_COMMIT) -- rtl/senna_pkg.sv

@@ -148,7 +148,13 @@ if {[info exists ::env(CHAINS_ORDER)] && $::env(CHAINS_ORDER) ne ""} {
   }
   close $channel
 }
-puts "PASS scan-chains: [llength $lines] chains traced in [file tail $::env(CHAINS_DEF)]"
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    incr spares
+  }
+}
+puts "PASS scan-chains: [llength $lines] chains traced in [file tail $::env(CHAINS_DEF)], $spares spare flops outside them"
 foreach line $lines {
   puts "  $line"
 }
