@@ -10,13 +10,14 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include flow/metal_eco.mk
 -include tb/bench.mk
 
 # One layout, signed off at both grades: 75 MHz and 100 MHz
 SIGNOFF_CONFIG     := signoff/senna_spm.toml
 SIGNOFF_CONFIG_100 := signoff/senna_spm_100.toml
 
-.PHONY: help ci ci-signoff ci-flow signoff signoff-layout clean
+.PHONY: help ci ci-signoff ci-flow check-spares-placed signoff signoff-layout clean
 
 help:
 	@echo "make ci           landing checks (the README's test command)"
@@ -32,15 +33,19 @@ help:
 RTL_CHECKS := check-lockstep check-lockstep-selftest check-window-count check-window-count-selftest
 
 # Sign-off groups that need only the sources, at both grades, the model's
-# hand-worked cases and the RTL checks
+# hand-worked cases, the RTL checks and the rehearsal's ceiling
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(SIGNOFF_CONFIG_100) --only design,bench --out build/signoff/ci_100
-	$(MAKE) --no-print-directory bench-model $(RTL_CHECKS)
+	$(MAKE) --no-print-directory bench-model $(RTL_CHECKS) check-rehearsal-ceiling check-rehearsal-ceiling-selftest
 
-# Synthesis and layout through placement, with the checks of each netlist
+# Synthesis and layout through the clock tree, where the spare cells go in,
+# with the checks of each netlist
 ci-flow: check-approved-selftest synth place $(LAYOUT_DIR)/placed.v check-approved check-floorplan \
-         check-floorplan-selftest equiv-place early
+         check-floorplan-selftest equiv-place early cts check-spares-placed check-spares-selftest
+
+check-spares-placed:
+	@$(MAKE) --no-print-directory check-spares SPARES_DEFS=$(LAYOUT_DIR)/cts.def
 
 ci:
 	@$(MAKE) --no-print-directory ci-signoff ci-flow
@@ -53,8 +58,9 @@ ci:
 signoff-layout: cells synth place cts route eco finish views $(LAYOUT_DIR)/final.v
 
 # The sign-off runs of both grades first, then the project's own checks and
-# the reports of the run records; any failure fails. SIGNOFF_ARGS passes
-# options such as --record to both sign-off runs.
+# the reports of the run records, and last the metal-only rehearsal and its
+# sign-off; any failure fails. SIGNOFF_ARGS passes options such as --record
+# to every sign-off run.
 SIGNOFF_ARGS ?=
 
 signoff: signoff-layout
@@ -65,10 +71,14 @@ signoff: signoff-layout
 	  tail -1 $$log; \
 	done; \
 	$(MAKE) --no-print-directory check-approved checks checks-selftest \
-	    check-approved-selftest check-floorplan-selftest views-readback \
-	    views-readback-selftest $(RTL_CHECKS) || status=1; \
+	    check-approved-selftest check-floorplan-selftest check-spares check-spares-selftest \
+	    views-readback views-readback-selftest $(RTL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory class-paths || status=1; \
 	$(MAKE) --no-print-directory class-paths CLASS_RUN=build/signoff/senna_spm CLASS_SDC=constraints/func.sdc || status=1; \
+	$(MAKE) --no-print-directory check-rehearsal-ceiling check-rehearsal-ceiling-selftest || status=1; \
+	$(MAKE) --no-print-directory eco-rehearsal-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-rehearsal-checks || status=1; \
+	$(MAKE) --no-print-directory eco-rehearsal-slacks || status=1; \
 	exit $$status
 
 clean:

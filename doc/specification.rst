@@ -483,6 +483,150 @@ feeds from the ``clk`` tree like a gate. In mode func the ``clk`` input of
 the mux is disabled, so the ring node is its own domain. In mode shift the
 flow's hold repair covers the ring node with the rest.
 
+5.5 Spare cells
+---------------
+
+Spare cells in the base layers allow later fixes in metal only. They stand
+in groups, each group one row segment of the cells listed below with its own
+tie cell in the middle.
+
+===============  =====  ==================================================
+Cell             Count  Use
+===============  =====  ==================================================
+inv_2            3      inversion, polarity fixes
+nand2_2          2      two-input gates
+nor2_2           2      two-input gates
+a21oi_2          1      AND-OR-invert
+o21ai_2          1      OR-AND-invert
+mux2_2           2      selects, bypasses
+xor2_2           1      parity, compares
+dfrtp_1          1      one register with asynchronous reset
+diode_2          1      antenna diode for a long new wire
+conb_1           1      tie cell of the group
+===============  =====  ==================================================
+
+A group is 15 cells of 123.9 um2 and 45.5 um of sites in one row, with one
+free site on each side of the tie cell, which the kit's npc.2 rule needs
+beside some cells. Tap cells and flip-flops in its way are stepped over, up
+to 12 um in all, so a placed group spans 46 to 58 um. Every input of the
+group, the diode's too, is tied to the tie cell's low output, the high output
+is left open, and every other output is left unloaded. The spare flop is
+therefore held in reset with its clock and data low, so its state is known
+in every mode and it never toggles. Its clock pin is on the tie net and not
+on a clock net, so it is not a clock tree sink, and it is a plain dfrtp,
+which the scan stitching, which takes scan flops only, leaves out of the
+chains. Every spare cell and tie net is kept from timing repair.
+
+The groups stand on a diamond lattice over the rows. Its columns run from
+25 um inside the west core edge to 25 um inside the east edge, one pitch
+apart, and its points are two pitches apart in each column and offset by
+one pitch from the next column. A pitch of at most 135 um across the
+3,566 um between the end columns gives 28 columns at 132.08 um. Every point
+of the plane lies within one pitch, Manhattan, of a lattice point. Each
+point takes the free row segment nearest to it within 150 um, so a point
+over an SRAM or beyond the core edge comes to the edge of the rows, and one
+further out is given up. A segment is free if no tap cell, flip-flop,
+region or blockage lies on it. The port register bands (section 5.2) are
+only a tenth full and take spares. The channel-mouth buffer regions, the
+soft blockages in front of the gaps and the gaps themselves, which have no
+rows, take none.
+
+The spares are placed by ``flow/spare_cells.tcl`` once the clock tree is
+built, FIXED at legal sites, and the legalization of the clock tree stage
+moves other cells aside. The plan was to place them before global
+placement, which was tried first. The tree builder's result then moved
+from 4.05 to 5.12 ns at ss, with 5,655 hold buffers against 1,451 and 2.1 mW
+more at 75 MHz (48.45 mW against the 47.0 mW goal, runs M0 and M1). The
+tree builder's latency moved by up to 1.4 ns with changes as small as
+taking the spare flops or the spare gates out of a placed layout, and came
+out 0.4 to 0.9 ns later with the spares in place than without them in
+every trial. Placed behind the tree, the spares leave global placement and
+the tree as they were in release 2.0 (run M2). The flip-flops are held in
+place through the tree stage, so the groups keep clear of them, which is why
+the reach is 150 um and a group may step over up to 12 um of flops.
+
+The script writes the plan of every spare cell and its site, which ``make
+check-spares`` compares with the layout behind the tree and the final
+layout. The spare count and area and the distance from each register to the
+nearest whole group are listed below.
+
+=================================================  ================
+Item                                               Run M2
+=================================================  ================
+Groups, spare cells                                144, 2,160
+Spare cell area                                    17,837 um2
+Share of the standard-cell area (fill and taps     3.38% behind the
+aside)                                             tree, 3.2% final
+Register to nearest group, median                  87.0 um
+Register to nearest group, 99th percentile         133.8 um
+Register to nearest group, worst                   145.6 um
+=================================================  ================
+
+``make check-spares`` passes only if every group is complete, at its planned
+site and fixed, every spare input is on its group's tie net and every spare
+output is open. It fails if a register lies more than 150 um from a whole
+group. The lattice alone does not bound the distance from every row site,
+since groups near the channel mouths and the core edges move inward, so the
+check measures the registers of the layout. The own checks count the spares
+as listed below.
+
+==================  ======================================================
+Check               Spares
+==================  ======================================================
+Scan chains         plain flops, so in no chain, and reported apart
+Clock gating        the spare flops, clocked by their tie, are counted
+                    apart and left out of the share
+Hold area           spare cells count in the cell area, which is reported
+                    with the spare area, and none is a hold buffer
+Reset               the check judges the control outputs, which no spare
+                    reaches, and the spare flops sit in reset
+Output registers    not output registers, so not counted
+==================  ======================================================
+
+A spare that a change puts to use is no longer a spare, so ``make
+check-spares`` passes on release layouts only. A change that uses a spare
+flop must give it a clock from the nearest leaf of the tree and a reset from
+the nearest reset net, and times it with the rest. Its flop stays out of the
+scan chains.
+
+5.6 Metal-only changes
+----------------------
+
+A later fix is made on the final layout by pin reconnections alone
+(``make metal-eco``, flow/metal_eco.tcl). Each line of its edit list names a
+pin, the net that it is on and the net that it moves to, and the stage
+stops if the pin is on another net, so a list made from another build
+cannot apply. Three kinds of reconnection are allowed. A spare input moves
+from its tie to a signal net, a spare output drives a new net, and an input
+of a working cell moves to such a net or, once its cell is retired, to a
+spare group's tie net. Every input of a retired cell must end on a tie, and
+every net that changed must keep exactly one driver.
+
+The stage takes out the metal fill and destroys the wires of the nets that
+the list touches. The router moves wires of other nets to make way, so
+those nets are routed in a scratch session in which every other net is a
+special net with its wires fixed, and only their new wiring is spliced into
+the edited layout. Antenna faults are cured by metal bridges alone, since
+the change may add no diode other than a spare group's. The stage then
+checks the spliced layout. The router's own check must find no violation
+and the antenna check no fault, no cell may have been added, removed,
+resized or moved, and no net outside the list may have another wire. The
+finish stage draws the metal fill and the GDS again. Cell pins lie on li1,
+so the contacts that join the new wires to them (mcon) change too, and
+nothing below them does.
+
+The stage is rehearsed on each release without a change of function (``make
+eco-rehearsal``). Three working gates on real paths, in a lane, the window
+and the ring node, each with at least 1 ns of setup at 10.0 ns, are
+replaced by the nearest spares of the same function. Their loads move to
+the spares' outputs, and the old gates keep their inputs on the spare
+group's tie. ``make plan-rehearsal`` writes that edit list from a final
+layout (eco/rehearsal.txt). The rehearsal is signed off at 10.0 ns against
+the release's final layout with no cell added, removed, resized or moved
+and no more nets rerouted than the list touches. Its own checks repeat on
+its layout, and the slack through each replaced gate before and through its
+spare after is recorded for both modes.
+
 6 Budgets
 =========
 

@@ -1,16 +1,6 @@
 # ==============================================================================
-# senna_spm.layout.toml    Layout, macros, crossings and scan of both grades
+# senna_spm.layout.toml    Macros, crossings and scan of every configuration
 # ==============================================================================
-
-# The layout paths follow flow/flow.mk, which keeps each stage's DEF in
-# build/layout and the flow's results below it
-[vars]
-layout = "build/layout"
-
-[files]
-synth = "build/synth/senna_spm.v"
-def   = "$layout/final.def"
-gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # SRAM

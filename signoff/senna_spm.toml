@@ -5,6 +5,16 @@
 include = ["signoff/senna_spm.limits.toml", "signoff/senna_spm.layout.toml"]
 design  = "design.json"
 
+# The layout paths follow flow/flow.mk, which keeps each stage's DEF in
+# build/layout and the flow's results below it
+[vars]
+layout = "build/layout"
+
+[files]
+synth = "build/synth/senna_spm.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------

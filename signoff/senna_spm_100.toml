@@ -6,6 +6,16 @@ include = ["signoff/senna_spm.limits.toml", "signoff/senna_spm.layout.toml"]
 name    = "senna_spm-100"
 design  = "design_100.json"
 
+# The layout paths follow flow/flow.mk, which keeps each stage's DEF in
+# build/layout and the flow's results below it
+[vars]
+layout = "build/layout"
+
+[files]
+synth = "build/synth/senna_spm.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
