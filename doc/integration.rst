@@ -47,8 +47,10 @@ senna_spm_fast.spef             Parasitics at ff, minimum RC
 senna_spm.sdc                   Constraints of mode func at 10.0 ns (100 MHz), as in the layout
 senna_spm_75.sdc                Constraints of mode func at 13.333 ns (75 MHz)
 senna_spm_shift.sdc             Constraints of mode shift
-senna_spm_slow.lib              Timing model at ss, 1.60 V, 100 C
-senna_spm_fast.lib              Timing model at ff, 1.95 V, -40 C
+senna_spm_slow.lib              Timing model of mode func at ss, 1.60 V, 100 C
+senna_spm_fast.lib              Timing model of mode func at ff, 1.95 V, -40 C
+senna_spm_shift_slow.lib        Timing model of mode shift at ss, 1.60 V, 100 C
+senna_spm_shift_fast.lib        Timing model of mode shift at ff, 1.95 V, -40 C
 senna_spm_scan_chains.txt       Flop order of the eight scan chains
 ==============================  ===============================================================
 
@@ -338,12 +340,37 @@ inside the block at 10.0 ns against 7.6 ns at 13.333 ns, a candidate input
 
 The Liberty models hold, for every input, setup and hold arcs against its
 clock pin, and for every output, clock-to-output arcs with early and late
-values, together with the clock tree arcs of section 5. They were written
-from the constraints of mode func at 10.0 ns without the driving cells, and
-serve both grades, since no arc depends on the period. ``scan_en`` is free
-in those constraints but its setup is cut, because mode func holds it at 0
-and mode shift times it (``senna_spm_shift.sdc``), so the models hold its
-hold arcs and no setup arc. Their properties are listed below.
+values, together with the clock tree arcs of section 5. Each mode has a model
+at each corner, and each model was written in a session that had its corner
+alone. The models are listed below.
+
+========================  =====  ======  ===================  ====================
+Model                     Mode   Corner  Clocks               Clock tree arcs, ns
+========================  =====  ======  ===================  ====================
+senna_spm_slow.lib        func   ss      clk, ring_clk        3.22 to 3.77 (clk)
+senna_spm_fast.lib        func   ff      clk, ring_clk        1.20 to 1.45 (clk)
+senna_spm_shift_slow.lib  shift  ss      clk                  3.22 to 3.86
+senna_spm_shift_fast.lib  shift  ff      clk                  1.20 to 1.45
+========================  =====  ======  ===================  ====================
+
+The models of mode func were written from the constraints of mode func at
+10.0 ns without the driving cells, and serve both grades, since no arc
+depends on the period. ``scan_en`` is free in those constraints but its
+setup is cut, because mode func holds it at 0, so they hold its hold arcs
+and no setup arc.
+
+The models of mode shift were written in the same way from the constraints
+of mode shift (``senna_spm_shift.sdc``, 40 ns) and come from the views of
+run S6's layout. In mode shift ``scan_mode`` clocks the ring node from
+``clk`` and bypasses both reset synchronizers, so every port is timed on
+``clk``, the ring ports and the resets included. ``scan_mode`` and
+``scan_en`` are held at 1 and have no arc, and ``ring_clk`` reaches nothing.
+The ring node's registers hang on the ``clk`` tree behind the ring clock
+mux, which is why the ss model's clock tree arcs reach 3.86 ns. The timer
+does not drop the data-pin checks of the scan flops when ``scan_en`` is 1,
+so the functional inputs keep the setup and hold arcs of mode func.
+
+The properties of the models are listed below.
 
 ==================================  ==============================================================
 Property                            Effect at the chip
@@ -355,15 +382,19 @@ Clock-to-output arcs not derated    the chip's cell derate of 5% applies to them
 Internal clock tree in every arc    the chip must time the block with propagated clocks. Under
                                     ideal clocks OpenSTA removes the clock tree arcs' delay
                                     from every arc
-Resets as setup arcs                ``rst_n`` and ``ring_rst_n`` are asynchronous, so the chip
-                                    gives them no clocked timing
-No mode shift                       ring ports on ``clk`` in mode shift are not modelled
+One model for each mode             the chip reads the models of the mode that it times. In mode
+                                    shift the ring ports and resets are on ``clk``
+Resets as setup arcs in mode func   ``rst_n`` and ``ring_rst_n`` are asynchronous, so the chip
+                                    gives them no clocked timing in mode func
+No setup arc on ``scan_en``         mode func holds it at 0 and mode shift at 1, so no model
+                                    times its change between shift and capture
 ==================================  ==============================================================
 
 The port times of the models, as a registered wrapper sees them under the
 chip's derates, are listed below by port group. Inputs give the setup time
 before and the hold time after the edge at the block's clock pin, and
 outputs the earliest and latest arrival after that edge, with 20 fF of load.
+The times of mode func are listed first.
 
 =====================  =================  =================  ==================  ==================
 Ports                  Setup ss, ns       Hold ss, ns        Setup ff, ns        Hold ff, ns
@@ -384,41 +415,103 @@ Ports                  Earliest ss, ns    Latest ss, ns      Earliest ff, ns    
 ``ring_out_data``      2.48               3.38               0.86                1.18
 =====================  =================  =================  ==================  ==================
 
+The times of mode shift, all against ``clk``, are listed below. The point,
+candidate and scan ports read as in mode func.
+
+=====================  =================  =================  ==================  ==================
+Ports                  Setup ss, ns       Hold ss, ns        Setup ff, ns        Hold ff, ns
+=====================  =================  =================  ==================  ==================
+``ptK_in_*``           -2.44 to -0.38     1.76 to 3.05       -0.96 to -0.25      0.74 to 1.24
+``cand_in_*``          -2.50 to -1.23     2.53 to 3.10       -0.98 to -0.52      0.98 to 1.23
+``scan_in``            -1.98 to -1.08     1.86 to 2.73       -0.80 to -0.53      0.75 to 1.06
+``scan_en``            none               none               none                none
+``ring_in_data``       -0.60 to 4.48      2.56 to 3.22       -0.53 to 1.11       1.04 to 1.27
+``rst_n``              10.02              -1.76              3.10                -0.40
+``ring_rst_n``         0.21               3.07               -0.08               1.15
+=====================  =================  =================  ==================  ==================
+
+=====================  =================  =================  ==================  ==================
+Ports                  Earliest ss, ns    Latest ss, ns      Earliest ff, ns     Latest ff, ns
+=====================  =================  =================  ==================  ==================
+``ptK_out_*``          4.32               5.37               1.57                1.92
+``cand_out_*``         4.29               5.22               1.57                1.91
+``scan_out``           4.27               5.91               1.57                2.13
+``ring_out_data``      4.55               5.67               1.65                2.06
+=====================  =================  =================  ==================  ==================
+
+The largest time of mode shift is the setup of ``rst_n`` at ss (10.02 ns).
+Its path runs through the reset bypass to the enables of the bucket store's
+flag clock gates.
+
 6.3 Read-back
 -------------
 
 ``make views-readback`` reads each view with the tool that uses it at the
 chip. OpenROAD reads the LEF and each Liberty model into a wrapper that puts
 a register on every port of the block, checks that both name the same pins,
-and times the wrapper at that corner. A second session of the same corner
-times the block itself from the final DEF, the SPEF of that corner and the
-block's constraints, with the wrapper's slews at the inputs and the wrapper's
-load at the outputs. Every port time of section 6.2 must agree within 20 ps.
+and times the wrapper at that corner. In mode func the ring ports' registers
+are on ``ring_clk`` and all others on ``clk``, and in mode shift every
+register is on ``clk``. A second session of the same mode and corner times
+the block itself from the final DEF, the SPEF of that corner and the
+block's constraints of that mode, with the wrapper's slews at the inputs and
+the wrapper's load at the outputs. Every port time of section 6.2 must agree
+within 20 ps, and a port that has a time on one side and none on the other
+fails. The resets are left out of the comparison of mode func, since the
+block bounds them there by a maximum delay that a Liberty arc cannot hold.
+In mode shift they are compared like any other input.
+
 KLayout reads the GDS and checks its outline, pin shapes and pin labels
-against the LEF, and that no obstruction covers a pin. The resets are left
-out of the timing comparison, since the block bounds them by a maximum delay
-that a Liberty arc cannot hold.
+against the LEF, and that no obstruction covers a pin. OpenROAD then reads
+the final DEF, which sign-off reads and the GDS is streamed from, and holds
+the powered netlist to it: the same cells of the same masters and the same
+net on every signal pin and port, with the fill cells left out. The final
+Verilog netlist is not the reference, since it has neither taps nor antenna
+diodes nor supply pins. Every supply pin of every cell and SRAM in the
+powered netlist must be on VDD where its LEF gives it use POWER and on VSS
+where it gives use GROUND.
 
-The largest differences of run S6 are listed below.
+The largest differences of the views of run S6's layout are listed below.
 
-======  ==========  ==========  ==========  ==========
-Corner  Setup, ps   Hold, ps    Late, ps    Early, ps
-======  ==========  ==========  ==========  ==========
-ss      -16.2       +8.5        -3.4        +3.0
-ff      -2.1        +2.8        +1.6        -1.7
-======  ==========  ==========  ==========  ==========
+=====  ======  ==========  ==========  ==========  ==========  ==============
+Mode   Corner  Setup, ps   Hold, ps    Late, ps    Early, ps   Port times
+=====  ======  ==========  ==========  ==========  ==========  ==============
+func   ss      -16.2       +8.5        -3.4        +3.0        1731
+func   ff      -2.1        +2.8        +1.6        -1.7        1731
+shift  ss      -27.2       +8.5        -3.4        -3.7        1734
+shift  ff      -13.2       +2.8        +1.6        -1.4        1734
+=====  ======  ==========  ==========  ==========  ==========  ==============
 
-Every port time agrees within the tolerance at both corners, and the GDS
-read-back passes; the self-test fails on every broken view. The differences
-come from the models' tables, whose load axis starts at the pin's own wire
-and whose slew axis steps coarsely, so the chip's times are interpolated or
-extrapolated. In run S1 the output registers stood beside the lanes and the
-window, up to 2.6 mm from their pins, and one output with 88 fF of its own
-wire read 21.4 ps early in the ss model, beyond the tolerance; with the
-registers at the east edge the outputs agree within 8 ps, and the inputs,
-whose registers stay beside their lanes, within 16.2 ps (run S6). The
-read-back times the block from ``senna_spm.sdc`` (10.0 ns), and its port
-times do not depend on the period.
+Every port time of mode func agrees within the tolerance at both corners,
+and so does every port time of mode shift but one. The setup of ``rst_n``
+in mode shift reads 27.2 ps less in the ss model than in the block (10.0204
+against 10.0476 ns), and 13.2 ps less at ff, so the read-back fails at ss.
+The difference is the same at every input slew of the model's table, and the
+layout tool's timer gives the block exactly the model's values. It arises at
+the reset bypass mux, whose select ``scan_mode`` holds at 1. OpenROAD gives
+the mux output a slew of 0.199 ns where the layout tool's timer gives
+0.141 ns, which makes the next inverter 24 ps slower in OpenROAD.
+Without ``rst_n`` the largest setup difference of mode shift is -16.2 ps at
+ss and -2.2 ps at ff. ``scan_mode``, ``scan_en`` and ``ring_clk`` have no
+time on either side in mode shift. The GDS read-back passes, and the powered
+netlist matches the final DEF in 91,530 cells and 149,887 signal pins, with
+260,614 supply pins on their nets and 434,349 fill cells left out.
+
+The self-test fails on every broken view: for mode shift a setup arc 0.1 ns
+late, a pin left out, a bus bit without timing and a missing model, and for
+the powered netlist a pin on another net, a cell's bulk pin and an SRAM's
+supply pin on the other rail, a cell left out, a cell added and a missing
+netlist.
+
+The differences come from the models' tables, whose load axis starts at the
+pin's own wire and whose slew axis steps coarsely, so the chip's times are
+interpolated or extrapolated. In run S1 the output registers stood beside
+the lanes and the window, up to 2.6 mm from their pins, and one output with
+88 fF of its own wire read 21.4 ps early in the ss model, beyond the
+tolerance; with the registers at the east edge the outputs agree within
+8 ps, and the inputs, whose registers stay beside their lanes, within
+16.2 ps (run S6). The read-back times the block from ``senna_spm.sdc``
+(10.0 ns) in mode func and from ``senna_spm_shift.sdc`` (40 ns) in mode
+shift, and its port times do not depend on the period.
 
 7 Resets
 ========
@@ -575,11 +668,18 @@ Candidate input gates                                   each of the eight gates 
                                                         1.5 ns before the mean of the port registers,
                                                         so ``cand_in_valid`` keeps the least setup
                                                         margin of the block at 10.0 ns (+0.275 ns)
-Mode shift in the timing model                          the models are of mode func only, with no setup
-                                                        arc on ``scan_en``
-Reset arcs of the timing model                          not equivalent to the block's own reset bound
-LVS of the powered netlist against the GDS              not run on its own; sign-off's LVS passed on the
-                                                        final netlist
+Setup of ``scan_en``                                    timed in no mode: mode func holds ``scan_en`` at
+                                                        0 and mode shift at 1, so no model has a setup
+                                                        arc on it and neither mode's constraints time its
+                                                        change between shift and capture
+Read-back of ``rst_n`` in mode shift                    the ss model's setup reads 27.2 ps less than
+                                                        OpenROAD's timing of the block, beyond the 20 ps
+                                                        tolerance, so the read-back fails at ss (section
+                                                        6.3)
+Reset arcs of the timing models of mode func            not equivalent to the block's own reset bound
+LVS of the powered netlist against the GDS              not run on its own; the read-back holds its cells,
+                                                        connections and supply pins to the final DEF, and
+                                                        sign-off's LVS passed on the final netlist
 Antenna figures of the LEF                              taken from the router's abstract, not read back
 Input registers                                         beside their lanes, not at the west edge as first
                                                         planned (Senna-SPM specification, section 6.1), so

@@ -12,14 +12,26 @@ set out  $::env(HANDOFF_DIR)
 # Constraints, with both corners loaded
 # ------------------------------------------------------------------------------
 
+proc copy_without_driving_cells {source_file copy_file} {
+  set source [open $source_file]
+  set copy [open $copy_file w]
+  foreach line [split [read $source] "\n"] {
+    if {![string match set_driving_cell* $line]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+}
+
 if {$::env(VIEW_STEP) eq "abstract"} {
   load_design 6_final.odb 6_final.sdc
   read_modes
 
   # Mode func is the layout's at 10.0 ns, with scan_en free but for its
-  # setup, which mode shift times, so the timing models hold the scan paths'
-  # hold at the core clock too. The 75 MHz grade's copy differs only in the
-  # period and the crossing bound.
+  # setup, so the timing models hold the scan paths' hold at the core clock
+  # too. Mode shift holds scan_en at 1, so no model has a setup arc on it.
+  # The 75 MHz grade's copy differs only in the period and the crossing bound.
   set_mode shift
   write_sdc -no_timestamp [file join $out ${name}_shift.sdc]
   set ::slower_grade 1
@@ -31,16 +43,9 @@ if {$::env(VIEW_STEP) eq "abstract"} {
   write_sdc -no_timestamp [file join $out $name.sdc]
 
   # The driving cells name the slow library, and a timing model would count
-  # them into every arc, so the views are written from a copy without them.
-  set source [open [file join $out $name.sdc]]
-  set copy [open [file join $::env(RESULTS_DIR) 6_views.sdc] w]
-  foreach line [split [read $source] "\n"] {
-    if {![string match set_driving_cell* $line]} {
-      puts $copy $line
-    }
-  }
-  close $source
-  close $copy
+  # them into every arc, so the views are written from copies without them.
+  copy_without_driving_cells [file join $out $name.sdc] [file join $::env(RESULTS_DIR) 6_views.sdc]
+  copy_without_driving_cells [file join $out ${name}_shift.sdc] [file join $::env(RESULTS_DIR) 6_views_shift.sdc]
 }
 
 # ------------------------------------------------------------------------------
@@ -161,15 +166,24 @@ if {$::env(VIEW_STEP) eq "abstract"} {
 }
 
 # ------------------------------------------------------------------------------
-# Timing view, one corner to a session
+# Timing views, one corner to a session
 # ------------------------------------------------------------------------------
 
 # With several corners loaded the fast view takes the slow clock-to-output.
+# Mode shift gets models of its own, since its case values and its clock on
+# the ring node give other arcs than mode func.
 if {$::env(VIEW_STEP) eq "timing"} {
   set corner $::env(CORNERS)
-  load_design 6_final.odb 6_views.sdc
+  if {$::env(VIEW_MODE) eq "shift"} {
+    set sdc 6_views_shift.sdc
+    set model ${name}_shift_$corner
+  } else {
+    set sdc 6_views.sdc
+    set model ${name}_$corner
+  }
+  load_design 6_final.odb $sdc
   read_spef [file join $out ${name}_$corner.spef]
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -scene $corner -library_name ${name}_$corner [file join $out ${name}_$corner.lib]
+  write_timing_model -scene $corner -library_name $model [file join $out $model.lib]
 }

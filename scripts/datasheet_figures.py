@@ -6,14 +6,16 @@
 
 Usage: datasheet_figures.py HANDOFF_DIR READBACK_DIR SIGNOFF_DIR
 
-HANDOFF_DIR holds the views (senna_spm_slow.lib, senna_spm_fast.lib),
-READBACK_DIR the read-back's model tables (model_slow.txt, model_fast.txt)
+HANDOFF_DIR holds the views (senna_spm_slow.lib, senna_spm_fast.lib and
+the models of mode shift, senna_spm_shift_slow.lib and
+senna_spm_shift_fast.lib), READBACK_DIR the read-back's model tables
+(model_slow.txt, model_fast.txt, model_shift_slow.txt, model_shift_fast.txt)
 and SIGNOFF_DIR the sign-off run's folder of the block (timing/func/CORNER/
 sta.tsv). Every figure that the notes take from a run is printed: the pin
-loads and limits of the ss model, the clock tree arcs of both models, the
-arrival of each clock at its register pins, and the port times of the
-models by port group. A missing file or an unparsed line stops the script
-with exit status 1.
+loads and limits of the ss model, the clock tree arcs of the models of both
+modes, the arrival of each clock at its register pins, and the port times
+of the models of both modes by port group. A missing file or an unparsed
+line stops the script with exit status 1.
 """
 
 import os
@@ -29,6 +31,8 @@ INPUT_GROUPS = [("ptK_in_*", r"pt\d_in_"), ("cand_in_*", r"cand_in_"),
                 ("ring_in_data", r"ring_in_data\[")]
 OUTPUT_GROUPS = [("ptK_out_*", r"pt\d_out_"), ("cand_out_*", r"cand_out_"),
                  ("scan_out", r"scan_out\["), ("ring_out_data", r"ring_out_data\[")]
+# Mode shift times the resets on clk as well
+SHIFT_INPUT_GROUPS = INPUT_GROUPS + [("rst_n", r"rst_n$"), ("ring_rst_n", r"ring_rst_n$")]
 LOAD_GROUPS = [("ptK_in_*", r"pt\d_in_"), ("cand_in_*", r"cand_in_"),
                ("scan_*, rst_n", r"(scan_(in\[|en$|mode$)|rst_n$)"),
                ("ring_in_data", r"ring_in_data\["), ("ring_rst_n", r"ring_rst_n$")]
@@ -123,12 +127,36 @@ def span(low, high, digits=2):
     return text_low if text_low == text_high else f"{text_low} to {text_high}"
 
 
+def print_port_times(readback, stem, input_groups):
+    for corner in CORNERS:
+        times = model_times(os.path.join(readback, f"model_{stem}{corner}.txt"))
+        for label, pattern in input_groups:
+            setup = group_text(times, "setup", pattern)
+            hold = group_text(times, "hold", pattern)
+            print(f"  {label:16s} {corner}  setup {setup}  hold {hold}")
+        for label, pattern in OUTPUT_GROUPS:
+            early = group_range(times["early"], pattern, times["early"])
+            late = group_range(times["late"], pattern, times["late"])
+            print(f"  {label:16s} {corner}  earliest {early[0]:.2f}  latest {late[1]:.2f}")
+
+
+def print_clock_arcs(libs, clocks):
+    for corner in CORNERS:
+        for clock in clocks:
+            pin = libs[corner][clock]
+            if "min_clock_tree_path" not in pin or "max_clock_tree_path" not in pin:
+                fail(f"no clock tree arcs on {clock} in the {corner} model")
+            print(f"  {clock:9s} {corner}  {min(pin['min_clock_tree_path']):.2f} to "
+                  f"{max(pin['max_clock_tree_path']):.2f}")
+
+
 def main():
     if len(sys.argv) != 4:
         fail("usage: datasheet_figures.py HANDOFF_DIR READBACK_DIR SIGNOFF_DIR")
     handoff, readback, signoff = sys.argv[1:]
 
     libs = {c: liberty_pins(read(os.path.join(handoff, f"{NAME}_{c}.lib"))) for c in CORNERS}
+    shift_libs = {c: liberty_pins(read(os.path.join(handoff, f"{NAME}_shift_{c}.lib"))) for c in CORNERS}
     slow = libs["slow"]
 
     print("Pin loads and limits, ss model")
@@ -150,13 +178,9 @@ def main():
               f"load at most {min(room):.0f} fF")
 
     print("Clock tree arcs of the models (sharp edge), ns")
-    for corner in CORNERS:
-        for clock in ("clk", "ring_clk"):
-            pin = libs[corner][clock]
-            if "min_clock_tree_path" not in pin or "max_clock_tree_path" not in pin:
-                fail(f"no clock tree arcs on {clock} in the {corner} model")
-            print(f"  {clock:9s} {corner}  {min(pin['min_clock_tree_path']):.2f} to "
-                  f"{max(pin['max_clock_tree_path']):.2f}")
+    print_clock_arcs(libs, ("clk", "ring_clk"))
+    print("Clock tree arcs of the models of mode shift (sharp edge), ns")
+    print_clock_arcs(shift_libs, ("clk",))
 
     print("Clock arrival at the register pins, sign-off, mode func, ns")
     for corner, name in CORNERS.items():
@@ -171,16 +195,9 @@ def main():
                   f"({len(values)} pins)")
 
     print("Port times of the models, ns")
-    for corner in CORNERS:
-        times = model_times(os.path.join(readback, f"model_{corner}.txt"))
-        for label, pattern in INPUT_GROUPS:
-            setup = group_text(times, "setup", pattern)
-            hold = group_text(times, "hold", pattern)
-            print(f"  {label:16s} {corner}  setup {setup}  hold {hold}")
-        for label, pattern in OUTPUT_GROUPS:
-            early = group_range(times["early"], pattern, times["early"])
-            late = group_range(times["late"], pattern, times["late"])
-            print(f"  {label:16s} {corner}  earliest {early[0]:.2f}  latest {late[1]:.2f}")
+    print_port_times(readback, "", INPUT_GROUPS)
+    print("Port times of the models of mode shift, all on clk, ns")
+    print_port_times(readback, "shift_", SHIFT_INPUT_GROUPS)
 
 
 if __name__ == "__main__":

@@ -2,12 +2,17 @@
 # readback_block.tcl    Port timing of the routed block at one corner
 # ==============================================================================
 
-foreach name {READBACK_LEFS READBACK_LIBS READBACK_DEF READBACK_SPEF READBACK_SDC \
+foreach name {READBACK_MODE READBACK_LEFS READBACK_LIBS READBACK_DEF READBACK_SPEF READBACK_SDC \
               READBACK_LOAD READBACK_SLEWS READBACK_TABLE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL views-readback: $name is not set"
     exit 1
   }
+}
+set mode $::env(READBACK_MODE)
+if {$mode ni {func shift}} {
+  puts "FAIL views-readback: unknown mode $mode"
+  exit 1
 }
 foreach path [concat $::env(READBACK_LEFS) $::env(READBACK_LIBS) $::env(READBACK_DEF) \
                 $::env(READBACK_SPEF) $::env(READBACK_SDC) $::env(READBACK_SLEWS)] {
@@ -34,7 +39,8 @@ read_sdc $::env(READBACK_SDC)
 
 # Each port is launched or sampled right at the clock port, with the slew
 # that the wrapper's register gives and the load that the wrapper hangs on
-# it, so that both sides time the same arcs.
+# it, so that both sides time the same arcs. In mode shift every port is on
+# clk, ring_clk among the inputs.
 set slews [dict create]
 set channel [open $::env(READBACK_SLEWS)]
 foreach line [split [read $channel] "\n"] {
@@ -53,6 +59,10 @@ close $channel
 set register_pin [lindex [get_lib_pins */sky130_fd_sc_hd__dfxtp_1/D] 0]
 set load [expr {$::env(READBACK_LOAD) + [get_property $register_pin capacitance]}]
 
+proc port_clock {name} {
+  expr {$::mode eq "func" && [string match ring_* $name] ? "ring_clk" : "clk"}
+}
+
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 unset_input_delay $inputs
@@ -64,13 +74,13 @@ foreach port $inputs {
     exit 1
   }
   lassign [dict get $slews $name] rise fall
-  set clock [expr {[string match ring_* $name] ? "ring_clk" : "clk"}]
+  set clock [port_clock $name]
   set_input_transition -rise $rise $port
   set_input_transition -fall $fall $port
   set_input_delay 0 -clock $clock $port
 }
 foreach port $outputs {
-  set clock [expr {[string match ring_* [get_full_name $port]] ? "ring_clk" : "clk"}]
+  set clock [port_clock [get_full_name $port]]
   set_load $load $port
   set_output_delay 0 -clock $clock $port
 }
@@ -121,17 +131,17 @@ proc arrival_time {port delay} {
 set table [open $::env(READBACK_TABLE) w]
 foreach port $inputs {
   set name [get_full_name $port]
-  set clock [expr {[string match ring_* $name] ? "ring_clk" : "clk"}]
+  set clock [port_clock $name]
   puts $table "$name setup $clock [check_time $port max $clock]"
   puts $table "$name hold $clock [check_time $port min $clock]"
 }
 foreach port $outputs {
   set name [get_full_name $port]
-  set clock [expr {[string match ring_* $name] ? "ring_clk" : "clk"}]
+  set clock [port_clock $name]
   set late [arrival_time $port max]
   set early [arrival_time $port min]
   puts $table "$name late $clock $late"
   puts $table "$name early $clock $early"
 }
 close $table
-puts "views-readback: block timing of [expr {[llength $inputs] + [llength $outputs]}] ports in $::env(READBACK_TABLE)"
+puts "views-readback: block timing of [expr {[llength $inputs] + [llength $outputs]}] ports in mode $mode in $::env(READBACK_TABLE)"

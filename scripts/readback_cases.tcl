@@ -8,10 +8,10 @@ proc fail {message} {
   exit 1
 }
 
-if {$argc != 4} {
-  fail "usage: readback_cases.tcl LEF LIBERTY MODEL_TABLE FOLDER"
+if {$argc != 6} {
+  fail "usage: readback_cases.tcl LEF LIBERTY SHIFT_LIBERTY MODEL_TABLE POWERED_NETLIST FOLDER"
 }
-lassign $argv lef liberty model_table folder
+lassign $argv lef liberty shift_liberty model_table powered folder
 
 proc read_file {path} {
   if {![file readable $path]} {
@@ -39,8 +39,28 @@ proc pin_section {text name} {
   return [list [expr {$start + 1}] [expr {$end + [string length "\n  END $name"]}]]
 }
 
+# The setup arcs of one input 0.1 ns later
+proc setup_shifted {text pin} {
+  set start [string first "pin(\"$pin\")" $text]
+  set setup [string first "timing_type : setup_rising" $text $start]
+  set end [string first "\n      timing()" $text $setup]
+  set next_pin [string first "\n    pin(" $text $start]
+  if {$start < 0 || $setup < 0 || ($next_pin >= 0 && $setup > $next_pin)} {
+    fail "no setup arc of $pin in the Liberty"
+  }
+  if {$end < 0 || ($next_pin >= 0 && $end > $next_pin)} {
+    set end $next_pin
+  }
+  set arc [string range $text $setup $end]
+  set shifted [regsub -all {(-?\d+\.\d+)} $arc {[format %.5f [expr {\1 + 0.1}]]}]
+  set shifted [subst -novariables -nobackslashes $shifted]
+  return [string replace $text $setup $end $shifted]
+}
+
 set lef_text [read_file $lef]
 set liberty_text [read_file $liberty]
+set shift_text [read_file $shift_liberty]
+set powered_text [read_file $powered]
 
 # ------------------------------------------------------------------------------
 # LEF
@@ -83,24 +103,29 @@ write_case unparsed.lef [string replace $lef_text $line_end $line_end "\n    SOM
 # Liberty
 # ------------------------------------------------------------------------------
 
-# The setup arcs of one input 0.1 ns later
-set start [string first {pin("pt1_in_data[7]")} $liberty_text]
-set setup [string first "timing_type : setup_rising" $liberty_text $start]
-set end [string first "\n      timing()" $liberty_text $setup]
-set next_pin [string first "\n    pin(" $liberty_text $start]
-if {$start < 0 || $setup < 0 || ($next_pin >= 0 && $setup > $next_pin)} {
-  fail "no setup arc of pt1_in_data\[7\] in the Liberty"
-}
-if {$end < 0 || ($next_pin >= 0 && $end > $next_pin)} {
-  set end $next_pin
-}
-set arc [string range $liberty_text $setup $end]
-set shifted [regsub -all {(-?\d+\.\d+)} $arc {[format %.5f [expr {\1 + 0.1}]]}]
-set shifted [subst -novariables -nobackslashes $shifted]
-write_case setup_shifted.lib [string replace $liberty_text $setup $end $shifted]
+write_case setup_shifted.lib [setup_shifted $liberty_text {pt1_in_data[7]}]
 
 # One pin renamed, so that LEF and Liberty differ
 write_case pin_renamed.lib [string map {{pin("cand_in_valid")} {pin("cand_in_ready")}} $liberty_text]
+
+# ------------------------------------------------------------------------------
+# Liberty of mode shift
+# ------------------------------------------------------------------------------
+
+write_case shift_setup_shifted.lib [setup_shifted $shift_text {scan_in[3]}]
+
+# The group of a pin left out, which removes a scalar pin but only the
+# timing of a bus bit, since the bus type still declares the bit
+proc pin_removed {text pin} {
+  set start [string first "    pin(\"$pin\")" $text]
+  set end [string first "\n    \}\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    fail "no pin $pin in the Liberty"
+  }
+  return [string replace $text $start [expr {$end + 6}] ""]
+}
+write_case shift_pin_missing.lib [pin_removed $shift_text ring_rst_n]
+write_case shift_bit_untimed.lib [pin_removed $shift_text {scan_out[5]}]
 
 # ------------------------------------------------------------------------------
 # Timing table
@@ -108,4 +133,47 @@ write_case pin_renamed.lib [string map {{pin("cand_in_valid")} {pin("cand_in_rea
 
 write_case table_unparsed.txt "[read_file $model_table]cand_in_valid setup clk\n"
 
-puts "readback_cases: 8 cases in $folder"
+# ------------------------------------------------------------------------------
+# Powered netlist
+# ------------------------------------------------------------------------------
+
+# The whole statement of the first instance of a master, from its line start
+# through the semicolon
+proc instance_statement {text master} {
+  set start [string first "\n $master " $text]
+  set end [string first ";\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    fail "no instance of $master in the powered netlist"
+  }
+  return [list [expr {$start + 1}] [expr {$end + 1}]]
+}
+
+# One flop's data pin moved to the next flop's data net
+lassign [instance_statement $powered_text sky130_fd_sc_hd__sdfxtp_1] start end
+set statement [string range $powered_text $start $end]
+set next [string range $powered_text [expr {$end + 1}] end]
+if {![regexp {\.D\(([^()]+)\)} $statement pin net] ||
+    ![regexp {\n sky130_fd_sc_hd__sdfxtp_1 [^;]*?\.D\(([^()]+)\)} $next -> other]} {
+  fail "no data pins of two flops in the powered netlist"
+}
+set moved [string map [list $pin ".D($other)"] $statement]
+write_case powered_connection.v [string replace $powered_text $start $end $moved]
+
+# A cell's bulk pin and an SRAM's supply on the other rail
+lassign [instance_statement $powered_text sky130_fd_sc_hd__sdfxtp_1] start end
+set statement [string map {.VNB(VSS) .VNB(VDD)} [string range $powered_text $start $end]]
+write_case powered_cell_supply.v [string replace $powered_text $start $end $statement]
+
+lassign [instance_statement $powered_text sky130_sram_2kbyte_1rw1r_32x512_8] start end
+set statement [string map {.vccd1(VDD) .vccd1(VSS)} [string range $powered_text $start $end]]
+write_case powered_sram_supply.v [string replace $powered_text $start $end $statement]
+
+# One flop left out, and one tap added
+lassign [instance_statement $powered_text sky130_fd_sc_hd__sdfxtp_1] start end
+write_case powered_cell_missing.v [string replace $powered_text $start [expr {$end + 1}] ""]
+
+set end [string last "\nendmodule" $powered_text]
+set tap " sky130_fd_sc_hd__tapvpwrvgnd_1 extra_tap (.VGND(VSS),\n    .VPWR(VDD));"
+write_case powered_cell_extra.v [string replace $powered_text $end $end "\n$tap\n"]
+
+puts "readback_cases: 16 cases in $folder"

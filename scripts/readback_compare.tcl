@@ -8,10 +8,10 @@ proc fail {message} {
   exit 1
 }
 
-if {$argc != 5} {
-  fail "usage: readback_compare.tcl CORNER TOLERANCE_PS MODEL_TABLE BLOCK_TABLE SKIPPED_PORTS"
+if {$argc != 6} {
+  fail "usage: readback_compare.tcl MODE CORNER TOLERANCE_PS MODEL_TABLE BLOCK_TABLE SKIPPED_PORTS"
 }
-lassign $argv corner tolerance model_table block_table skipped
+lassign $argv mode corner tolerance model_table block_table skipped
 if {![string is double -strict $tolerance]} {
   fail "tolerance $tolerance is no number"
 }
@@ -59,13 +59,13 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $model] [dict k
     continue
   }
   if {![dict exists $model $key] || ![dict exists $block $key]} {
-    lappend problems "$pin $kind is in one table only"
+    lappend problems [list Inf "$pin $kind is in one table only"]
     continue
   }
   lassign [dict get $model $key] model_clock model_value
   lassign [dict get $block $key] block_clock block_value
   if {$model_clock ne $block_clock} {
-    lappend problems "$pin $kind on $model_clock in the model and $block_clock in the block"
+    lappend problems [list Inf "$pin $kind on $model_clock in the model and $block_clock in the block"]
     continue
   }
   if {$model_value eq "none" || $block_value eq "none"} {
@@ -89,15 +89,15 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $model] [dict k
 # Result
 # ------------------------------------------------------------------------------
 
-puts [format "%-7s %-6s %10s   %s" corner kind "worst, ps" pin]
+puts [format "%-6s %-7s %-6s %10s   %s" mode corner kind "worst, ps" pin]
 foreach kind {setup hold late early} {
   if {[dict exists $worst $kind]} {
     lassign [dict get $worst $kind] difference pin
-    puts [format "%-7s %-6s %+10.1f   %s" $corner $kind $difference $pin]
+    puts [format "%-6s %-7s %-6s %+10.1f   %s" $mode $corner $kind $difference $pin]
   }
 }
 if {[llength $skipped] > 0} {
-  puts "not compared: $skipped"
+  puts "not compared in mode $mode: $skipped"
 }
 # Unmatched ports first, then the largest difference
 if {[llength $problems] > 0} {
@@ -105,9 +105,9 @@ if {[llength $problems] > 0} {
   foreach problem [lrange $problems 0 9] {
     puts "  $problem"
   }
-  fail "$corner corner, [llength $problems] port times beyond $tolerance ps or unmatched, largest: [lindex $problems 0]"
+  fail "mode $mode, $corner corner, [llength $problems] port times beyond $tolerance ps or unmatched, largest: [lindex $problems 0]"
 }
 if {$compared == 0} {
-  fail "$corner corner, no port time compared"
+  fail "mode $mode, $corner corner, no port time compared"
 }
-puts "PASS views-readback: $corner corner, $compared port times within $tolerance ps of the block's"
+puts "PASS views-readback: mode $mode, $corner corner, $compared port times within $tolerance ps of the block's"

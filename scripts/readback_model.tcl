@@ -2,12 +2,17 @@
 # readback_model.tcl    Port timing of the block's Liberty in a wrapper
 # ==============================================================================
 
-foreach name {READBACK_LEFS READBACK_LIBS READBACK_WRAPPER READBACK_TOP READBACK_SDC \
+foreach name {READBACK_MODE READBACK_LEFS READBACK_LIBS READBACK_WRAPPER READBACK_TOP READBACK_SDC \
               READBACK_LOAD READBACK_TABLE READBACK_SLEWS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL views-readback: $name is not set"
     exit 1
   }
+}
+set mode $::env(READBACK_MODE)
+if {$mode ni {func shift}} {
+  puts "FAIL views-readback: unknown mode $mode"
+  exit 1
 }
 foreach path [concat $::env(READBACK_LEFS) $::env(READBACK_LIBS) $::env(READBACK_WRAPPER) \
                 $::env(READBACK_SDC)] {
@@ -63,11 +68,18 @@ puts "views-readback: [llength $lef_pins] signal pins alike in LEF and Liberty"
 # ------------------------------------------------------------------------------
 
 # The model's arcs hold the block's own clock tree, which the timer removes
-# again under ideal clocks, so the wrapper propagates its clocks.
-create_clock -name clk -period 13.333 [get_ports clk]
-create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+# again under ideal clocks, so the wrapper propagates its clocks. In mode
+# shift clk alone runs, and it clocks the ring ports too.
+if {$mode eq "shift"} {
+  set clocks {clk}
+  create_clock -name clk -period 40.0 [get_ports clk]
+} else {
+  set clocks {clk ring_clk}
+  create_clock -name clk -period 13.333 [get_ports clk]
+  create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+  set_clock_groups -asynchronous -group clk -group ring_clk
+}
 set_propagated_clock [all_clocks]
-set_clock_groups -asynchronous -group clk -group ring_clk
 
 # The chip's timing derates the model's delay arcs like any other cell's, so
 # the wrapper takes the block's global derates from its SDC. The model's
@@ -121,14 +133,19 @@ proc check_time {pin delay clock} {
   return [format %.4f $worst]
 }
 
+# An output that no arc reaches has an infinite arrival and reads none.
+proc arrival_time {value} {
+  expr {abs($value) == Inf ? "none" : [format %.4f $value]}
+}
+
 set table [open $::env(READBACK_TABLE) w]
 set slews [open $::env(READBACK_SLEWS) w]
 foreach pin [get_pins u_block/*] {
   set name [string map {u_block/ ""} [get_full_name $pin]]
-  if {$name in {clk ring_clk}} {
+  if {$name in $clocks} {
     continue
   }
-  set clock [expr {[string match ring_* $name] ? "ring_clk" : "clk"}]
+  set clock [expr {$mode eq "func" && [string match ring_* $name] ? "ring_clk" : "clk"}]
   if {[get_property $pin direction] eq "input"} {
     puts $table "$name setup $clock [check_time $pin max $clock]"
     puts $table "$name hold $clock [check_time $pin min $clock]"
@@ -136,10 +153,10 @@ foreach pin [get_pins u_block/*] {
   } else {
     set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
     set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
-    puts $table "$name late $clock [format %.4f $late]"
-    puts $table "$name early $clock [format %.4f $early]"
+    puts $table "$name late $clock [arrival_time $late]"
+    puts $table "$name early $clock [arrival_time $early]"
   }
 }
 close $table
 close $slews
-puts "views-readback: model timing of [llength [get_pins u_block/*]] pins in $::env(READBACK_TABLE)"
+puts "views-readback: model timing of [llength [get_pins u_block/*]] pins in mode $mode in $::env(READBACK_TABLE)"

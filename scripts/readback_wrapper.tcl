@@ -8,10 +8,13 @@ proc fail {message} {
   exit 1
 }
 
-if {$argc != 3} {
-  fail "usage: readback_wrapper.tcl NETLIST TOP WRAPPER"
+if {$argc != 4} {
+  fail "usage: readback_wrapper.tcl NETLIST TOP WRAPPER MODE"
 }
-lassign $argv netlist top wrapper
+lassign $argv netlist top wrapper mode
+if {$mode ni {func shift}} {
+  fail "unknown mode $mode"
+}
 if {![file readable $netlist]} {
   fail "missing $netlist"
 }
@@ -67,13 +70,14 @@ if {[llength $ports] == 0 || $listed ne [lsort [lmap port $ports {lindex $port 0
 # Wrapper
 # ------------------------------------------------------------------------------
 
-# Every port but the two clocks gets a register on the clock of its
-# interface: the ring ports on ring_clk, all others on clk. The ring inputs
+# Every port but the clocks gets a register on the clock of its interface.
+# In mode func the ring ports are on ring_clk and all others on clk. In mode
+# shift clk clocks every port, and ring_clk is a plain input. The ring inputs
 # load their pins with up to 87 fF, so the launching registers are of drive 4
 # to keep the slew inside the model's tables.
 set launch_flop  sky130_fd_sc_hd__dfxtp_4
 set capture_flop sky130_fd_sc_hd__dfxtp_1
-set clocks {clk ring_clk}
+set clocks [expr {$mode eq "shift" ? {clk} : {clk ring_clk}}]
 
 set header {}
 set declarations {}
@@ -91,7 +95,7 @@ foreach port $ports {
     lappend connections "    .$name\($name\)"
     continue
   }
-  set clock [expr {[string match ring_* $name] ? "ring_clk" : "clk"}]
+  set clock [expr {$mode eq "func" && [string match ring_* $name] ? "ring_clk" : "clk"}]
   lappend declarations "  wire ${range}block_$name;"
   lappend connections "    .$name\(block_$name\)"
   set bits [list {}]
@@ -123,4 +127,4 @@ puts $channel [join $connections ",\n"]
 puts $channel "  );"
 puts $channel "endmodule"
 close $channel
-puts "readback_wrapper: ${top}_readback with [llength $registers] registers in $wrapper"
+puts "readback_wrapper: ${top}_readback of mode $mode with [llength $registers] registers in $wrapper"
