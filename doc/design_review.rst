@@ -289,7 +289,8 @@ folder, configuration and edit script named above are found at commit
 The timing plan of the 100 MHz grade (specification, section 6.3) and its
 RTL changes were read against the requirements and the interface document
 before the changes were committed, with the layout of run G1 as it then
-stood. The reading worked through a setting applied in mid-traffic, a start
+stood. Run G1's layout already held the RTL changes, so the reading came
+after the first RTL edit and not before it. The reading worked through a setting applied in mid-traffic, a start
 in the cycle after a late candidate, back-to-back candidates that drop each
 other, core resets alone in mid-traffic, the threshold's whole 4-bit range,
 scan shift through the new registers and hold on the new paths. The findings
@@ -330,3 +331,73 @@ agreed at every port, and ``make check-lockstep`` now repeats such a run
 and ``scan_mode`` changes), with a planted fault that must fail it. Not read:
 the final netlist's equivalence and the shift simulation through the new
 registers, which the release run covers.
+
+8 Spare cells and metal-only changes
+====================================
+
+The spare-cell groups (specification, section 5.5) and the metal-only stage
+(section 5.6) were read against the requirements before the first sign-off
+run, but after the trial layout of run M0, which was needed to size the
+lattice. The figures of the reading come from queries of that layout and of
+its trial rehearsal, in which three working gates were replaced by spares,
+and from a GDS comparison of the two final layouts. The spares then moved
+behind the clock tree (run M2) for the tree's sake, not for a finding, and
+the resolutions below stand on that layout. The findings are listed below.
+
+=====  ========  ===========================================  ==============================================  ==========================================
+ID     Severity  Finding                                      Resolution                                      Covered by
+=====  ========  ===========================================  ==============================================  ==========================================
+W1     serious   The router moved a net that the edit list    The touched nets are routed in a scratch        Rehearsal of run M2 (15 nets changed, as
+                 does not name (``u_window.decide_match[3]``  session in which every other wire is held as   listed) and nets_rerouted in its sign-off
+                 beside group 68), so 16 nets changed where   special wiring, and only their wiring is
+                 the stage reported 15, the sign-off ceiling  spliced back. The stage fails if any other
+                                                              net's wire changed
+W2     serious   A change that broke a scan chain would       ``make signoff`` runs the own checks (scan      ``make eco-rehearsal-checks`` in the
+                 pass. Equivalence holds scan_en at 0, and    shift, chains, resets, gating, hold area, SRAM  release run
+                 the own checks ran on the release layout     slew, approved cells) on the rehearsal's
+                 only                                         layout. The stage does not refuse edits on
+                                                              scan or clock pins, which is left open
+W3     serious   The 150 um bound does not follow from the    The check measures the registers of each        ``make check-spares`` and its self-test
+                 lattice: row sites near the end-column       layout, which the specification now states,     case of a 100 um bound
+                 channel mouths and the core edges lie up to  and a self-test case breaks a tighter bound.
+                 173.5 um from a group, and run M0 passed     No site-based item was added, so a register
+                 because no register stands there            placed there by a later change would fail
+W4     serious   An antenna fault on a long new wire could    Each group holds a diode_2 on its tie, whose    Antenna check of the rehearsal's sign-off.
+                 only stop the stage, since no diode could    pin may move to a signal net like any spare     No rehearsal line uses a diode
+                 be added                                     input, and the router cures antennas with
+                                                              metal bridges alone
+W5     minor     The ceiling of 15 rerouted nets was typed    ``make check-rehearsal-ceiling`` compares the   CI and ``make signoff``, with a self-test
+                 by hand from a rule that fits two-input      ceiling with the nets that the list names       of a ceiling one short
+                 gates only
+W6     minor     A list from another build could apply, as    Each line names the pin's net now, and the      The stage's edit step. No self-test of a
+                 the stage checked the kind of each           stage stops on a mismatch. A retired cell must  stale line was added
+                 reconnection but not the pin's old net       have every input on a tie
+W7     minor     The plan screens setup only, with spares 5   Not changed. The slack through each replaced    ``make eco-rehearsal-slacks`` and the
+                 to 10 um away, so no long new wire is        gate before and through its spare after is      rehearsal's sign-off
+                 rehearsed                                    recorded at ss and ff in both modes
+W8     minor     A used spare flop has no stated clock or     Section 5.5 states them, and that check-spares  Specification
+                 reset, and check-spares fails on every used  passes on release layouts only
+                 spare after a change
+W9     minor     The placement script booked a group on the   Each group is booked on the segment that holds  ``make check-spares`` (no overlap in run
+                 first row segment of its y, so a later       it                                              M2), check_placement of the tree stage
+                 group could overlap it
+W10    minor     Section 5.5 gave the group's width without   Corrected: 45.5 um of sites, 46 to 58 um        Specification
+                 the free sites and taps                      placed
+W11    minor     The hold-area share counts unused spares in  The spare area is reported beside the share,   ``make check-hold-area``
+                 the cell area                                which is unchanged
+W12    minor     The plan's screen of kept nets read dont-    The screen matches synchronizer nets by name    ``make plan-rehearsal``
+                 touch marks from a DEF, which keeps none
+=====  ========  ===========================================  ==============================================  ==========================================
+
+Cases that hold, as worked through: the spare flop sits in reset with its
+output at 0 in both modes and through every reset, neither toggles nor loads
+the clock tree, and is in no chain, since the stitching takes scan flops
+only. Each tie drives 29 inputs over about 50 um and keeps a free site on
+both sides. No spare stands in a channel-mouth region, a soft blockage, a
+halo or a gap, and every spare sits on a row site in the row's orientation.
+In the trial rehearsal, structure, equivalence, RTL, crossings, timing,
+antenna and the frozen base layers passed, no cell moved and the filler
+cells were unchanged. The GDS comparison showed no change in diff, poly,
+licon1 or li1, mcon changes at 38 places and none in met5. Not run in the
+reading: the scan-shift and reset simulations on any netlist, and the
+rehearsal at 13.333 ns, whose setup follows from 10.0 ns.

@@ -623,9 +623,10 @@ the spares' outputs, and the old gates keep their inputs on the spare
 group's tie. ``make plan-rehearsal`` writes that edit list from a final
 layout (eco/rehearsal.txt). The rehearsal is signed off at 10.0 ns against
 the release's final layout with no cell added, removed, resized or moved
-and no more nets rerouted than the list touches. Its own checks repeat on
-its layout, and the slack through each replaced gate before and through its
-spare after is recorded for both modes.
+and no more nets rerouted than the list touches and the metal fill, which
+sign-off counts as one net. Its own checks repeat on its layout, and the
+slack through each replaced gate before and through its spare after is
+recorded for both modes.
 
 6 Budgets
 =========

@@ -88,16 +88,18 @@ plan-rehearsal: $(LAYOUT_DIR)/final.def
 eco-rehearsal: metal-eco
 
 # The rehearsal's ceiling on rerouted nets must be the count of the nets
-# that its edit list names, before and after, each once.
+# that its edit list names, before and after, each once, and one for the
+# metal fill, which sign-off counts as one net and the finish stage draws
+# again.
 # $(1) edit list, $(2) configuration
 define rehearsal_ceiling
 test -f $(1) && test -f $(2); \
 listed=$$(awk '!/^ *#/ && NF == 3 { if ($$2 != "-") print $$2; print $$3 }' $(1) | sort -u | wc -l); \
 ceiling=$$(awk '/figure *= *"nets_rerouted"/ { found = 1 } found && /^max/ { print $$3; exit }' $(2)); \
-if [ -z "$$ceiling" ] || [ "$$listed" -ne "$$ceiling" ]; then \
-  echo "FAIL rehearsal-ceiling: $(1) names $$listed nets, $(2) allows $${ceiling:-no count of} rerouted nets"; exit 1; \
+if [ -z "$$ceiling" ] || [ "$$((listed + 1))" -ne "$$ceiling" ]; then \
+  echo "FAIL rehearsal-ceiling: $(1) names $$listed nets and the fill, $(2) allows $${ceiling:-no count of} rerouted nets"; exit 1; \
 fi; \
-echo "PASS rehearsal-ceiling: $(1) names $$listed nets, the ceiling of $(2)"
+echo "PASS rehearsal-ceiling: $(1) names $$listed nets and the fill, the ceiling of $(2)"
 endef
 
 .PHONY: check-rehearsal-ceiling check-rehearsal-ceiling-selftest

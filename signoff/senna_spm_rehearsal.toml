@@ -68,11 +68,13 @@ max    = 0
 
 # The nets that eco/rehearsal.txt touches, counted from it before the run:
 # for each of the three gates its input nets, its old output net, the
-# spare's new output net and the spare group's tie net, 5 + 6 + 5 in all
-# (make check-rehearsal-ceiling compares the two)
+# spare's new output net and the spare group's tie net, 5 + 6 + 5 in all.
+# Sign-off counts the metal fill as one net more, which the finish stage
+# draws again around the new wires. make check-rehearsal-ceiling holds the
+# ceiling to the list's count and one.
 [[goal]]
 figure = "nets_rerouted"
-max    = 16
+max    = 17
 
 [[goal]]
 figure = "cell_power_mw"
