@@ -9,7 +9,8 @@ METAL_ECO_EDITS   ?= eco/rehearsal.txt
 METAL_ECO_BUILD   ?= build/rehearsal
 METAL_ECO_LAYOUT   = $(METAL_ECO_BUILD)/layout
 METAL_ECO_CONFIG  ?= signoff/senna_spm_rehearsal.toml
-METAL_ECO_SIGNOFF  = build/signoff/$(shell sed -n 's/^name *= *"\(.*\)"/\1/p' $(METAL_ECO_CONFIG))
+METAL_ECO_SIGNOFF  = build/signoff/$(shell awk '/^\[/ { exit } /^name *=/ { gsub(/"/, "", $$3); print $$3 }' \
+                     $(METAL_ECO_CONFIG))
 
 METAL_ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(METAL_ECO_LAYOUT) \
                  HANDOFF_DIR=$(METAL_ECO_BUILD)/handoff CHECKS_DIR=$(METAL_ECO_BUILD)/checks \
