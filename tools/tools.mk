@@ -217,6 +217,12 @@ equiv-place: $(LAYOUT_DIR)/placed.v
 #     so: sinks are grouped into clusters under their drivers.
 export CTS_TOOL_ARGS   := -max_skew 0.3 -no_gate_clones
 
+# laypnr's router options of the metal-only stage: antenna cures by metal
+# bridges alone, which add no cell, and a check of a routed layout that
+# routes nothing
+export ECO_ROUTE_TOOL_ARGS := -bridge_antennas
+export ECO_CHECK_TOOL_ARGS := -check_only
+
 # Settings that the layout hooks source at every stage
 export LAYOUT_TOOL_TCL := $(abspath tools/layout.tcl)
 
