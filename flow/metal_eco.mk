@@ -29,7 +29,7 @@ METAL_ECO_FILES = $(METAL_ECO_BASE)/final.def $(METAL_ECO_EDITS) flow/metal_eco.
 metal-eco: $(METAL_ECO_LAYOUT)/metal_eco.def
 
 $(METAL_ECO_LAYOUT)/metal_eco.stamp: $(METAL_ECO_BASE)/final.def FORCE
-	$(call stage_stamp,$@,$(METAL_ECO_FILES),$(STAGE_SETTINGS) OR_SEED)
+	$(call stage_stamp,$@,$(METAL_ECO_FILES),$(STAGE_SETTINGS) OR_SEED,$(ECO_ROUTE_TOOL_ARGS) $(ECO_CHECK_TOOL_ARGS))
 
 # The finish stage reads the result as the folder's eco.def and draws the
 # metal fill, the GDS, the netlist and the parasitics.

@@ -215,8 +215,10 @@ if {$step eq "check"} {
   if {![design_is_routed]} {
     fail "the layout has unrouted nets after the change"
   }
+  # The router checks the spliced layout and routes nothing, by the tools'
+  # option.
   file delete $::env(ECO_DRC_REPORT)
-  detailed_route -check_only -output_drc $::env(ECO_DRC_REPORT)
+  detailed_route {*}$::env(ECO_CHECK_TOOL_ARGS) -output_drc $::env(ECO_DRC_REPORT)
   set violations ""
   if {[file exists $::env(ECO_DRC_REPORT)]} {
     set channel [open $::env(ECO_DRC_REPORT)]

@@ -75,9 +75,9 @@ utl::info FLW 992 "$held nets held as fixed wires ($boxes shapes), [llength $tou
 # ------------------------------------------------------------------------------
 
 # Antennas are cured by metal bridges alone, since a metal-only change may
-# add no diode.
+# add no diode. The router's option for that comes from the tools' include.
 global_route
-set route_args [list -output_drc $::env(ECO_ROUTE_DRC_REPORT) -verbose 1 -bridge_antennas \
+set route_args [list -output_drc $::env(ECO_ROUTE_DRC_REPORT) -verbose 1 {*}$::env(ECO_ROUTE_TOOL_ARGS) \
                   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
