@@ -305,7 +305,7 @@ H1     serious   With ``scan_en`` held at 0 in every mode of  The layout constra
                  slew at ss), and the ECO stage stopped on
                  175 pins over their limits
 H2     minor     Each of the eight input gates still drives   Not changed: the input gates meet setup at      Setup at ss at 10.0 ns, run G3 and the
-                 two clock cells, so it sees the clock about  10.0 ns, with the least margin of the block,   release run (class "window input gates")
+                 two clock cells, so it sees the clock about  10.0 ns, with the least margin of the block,    release run (class "window input gates")
                  1 ns before its flops, and four of them      and the weakness is listed in the
                  missed setup by up to 55 ps before the ECO   specification (section 6.3)
                  stage in run G1
@@ -348,8 +348,8 @@ the resolutions below stand on that layout. The findings are listed below.
 ID     Severity  Finding                                      Resolution                                      Covered by
 =====  ========  ===========================================  ==============================================  ==========================================
 W1     serious   The router moved a net that the edit list    The touched nets are routed in a scratch        Rehearsal of run M2 (15 nets changed, as
-                 does not name (``u_window.decide_match[3]``  session in which every other wire is held as   listed) and nets_rerouted in its sign-off
-                 beside group 68), so 16 nets changed where   special wiring, and only their wiring is
+                 does not name (``u_window.decide_match[3]``  session in which every other wire is held       listed) and nets_rerouted in its sign-off
+                 beside group 68), so 16 nets changed where   as special wiring, and only their wiring is
                  the stage reported 15, the sign-off ceiling  spliced back. The stage fails if any other
                                                               net's wire changed
 W2     serious   A change that broke a scan chain would       ``make signoff`` runs the own checks (scan      ``make eco-rehearsal-checks`` in the
@@ -361,7 +361,7 @@ W3     serious   The 150 um bound does not follow from the    The check measures
                  lattice: row sites near the end-column       layout, which the specification now states,     case of a 100 um bound
                  channel mouths and the core edges lie up to  and a self-test case breaks a tighter bound.
                  173.5 um from a group, and run M0 passed     No site-based item was added, so a register
-                 because no register stands there            placed there by a later change would fail
+                 because no register stands there             placed there by a later change would fail
 W4     serious   An antenna fault on a long new wire could    Each group holds a diode_2 on its tie, whose    Antenna check of the rehearsal's sign-off.
                  only stop the stage, since no diode could    pin may move to a signal net like any spare     No rehearsal line uses a diode
                  be added                                     input, and the router cures antennas with
@@ -383,7 +383,7 @@ W9     minor     The placement script booked a group on the   Each group is book
                  group could overlap it
 W10    minor     Section 5.5 gave the group's width without   Corrected: 45.5 um of sites, 46 to 58 um        Specification
                  the free sites and taps                      placed
-W11    minor     The hold-area share counts unused spares in  The spare area is reported beside the share,   ``make check-hold-area``
+W11    minor     The hold-area share counts unused spares in  The spare area is reported beside the share     ``make check-hold-area``
                  the cell area                                which is unchanged
 W12    minor     The plan's screen of kept nets read dont-    The screen matches synchronizer nets by name    ``make plan-rehearsal``
                  touch marks from a DEF, which keeps none

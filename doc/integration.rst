@@ -18,15 +18,19 @@ both, and so are the port budgets, which are absolute delays. The chip that
 runs the faster grade gives ``clk`` a 10.0 ns period and uses the 10.0 ns
 constraints, and nothing else changes at the ports.
 
-The block is signed off at both grades as release 2.0: the whole sign-off
-run S6 (``make signoff`` from a clean checkout of commit 0c723fe) ended in
-``SIGNOFF PASS`` on both configurations, and its views were read back. The
-behaviour at the ports is release 1.2's, cycle for cycle, including its rule
-for late candidates (Senna-SPM interface, section 4.1). The figures below
-come from run S6, its views and their read-back, unless they name another
-run. The tables of pin loads, clock insertion and port times are printed by
-``make datasheet-figures`` (scripts/datasheet_figures.py) from those views
-and that run, and are the same with either grade's sign-off run.
+The block is signed off at both grades as release 2.1: the whole sign-off
+run S7 (``make signoff`` from a clean checkout of commit ab8cfe8) ended in
+``SIGNOFF PASS`` on both configurations and on the metal-only rehearsal,
+and its views were read back. Release 2.1 is release 2.0 with spare cells in
+its base layers, and the behaviour at the ports is release 2.0's and
+release 1.2's, cycle for cycle, including the rule for late candidates
+(Senna-SPM interface, section 4.1). The figures below come from run S7, its
+views and their read-back, unless they name another run. The tables of pin
+loads, clock insertion and port times are printed by ``make
+datasheet-figures`` (scripts/datasheet_figures.py) from the views, the
+read-back and the 75 MHz sign-off timing of run M2, whose final layout is
+the same file as run S7's, and are the same with either grade's sign-off
+run.
 
 1 Views
 =======
@@ -86,6 +90,14 @@ each widened by the met5 spacing (1.6 um). The block has no met5 on those
 tracks apart from its straps, because its met5 fill lies between the straps
 and inside the core. The chip must keep its own cells and fill out of the
 outline and its signal routing off the block.
+
+The core holds 144 groups of spare cells in its base layers, on a lattice
+of about 132 um over the rows, so that the block can be changed later in
+metal only (Senna-SPM specification, sections 5.5 and 5.6). Each group holds
+inverters, nand2, nor2, a21oi, o21ai, mux2 and xor2 gates, a reset flop and
+a diode, every input tied low by its own tie cell and every output open.
+The spares draw only leakage and are part of the netlist, the powered
+netlist and the GDS like any other cell.
 
 3 Pins
 ======
@@ -178,15 +190,15 @@ sky130_fd_sc_hd__buf_4 on every input.
 ==============================  =====================  ==============================
 Pins                            Capacitance, fF        Limit
 ==============================  =====================  ==============================
-``ptK_in_*``                    18 to 203              1.19 ns slew at the pin
-``cand_in_*``                   8 to 147               1.39 ns slew at the pin
-``scan_*``, ``rst_n``           6 to 194               1.44 ns slew at the pin
-``ring_in_data``                58 to 108              1.41 ns slew at the pin
-``ring_rst_n``                  78                     1.49 ns slew at the pin
-``ptK_out_*``                   10 to 16 (own wire)    at most 66 fF of load
-``cand_out_*``                  10 to 15 (own wire)    at most 67 fF of load
-``scan_out``                    9 to 162 (own wire)    at most 70 fF of load
-``ring_out_data``               54 to 100 (own wire)   at most 230 fF of load
+``ptK_in_*``                    9 to 203               1.21 ns slew at the pin
+``cand_in_*``                   8 to 142               1.39 ns slew at the pin
+``scan_*``, ``rst_n``           6 to 195               1.43 ns slew at the pin
+``ring_in_data``                53 to 98               1.42 ns slew at the pin
+``ring_rst_n``                  73                     1.44 ns slew at the pin
+``ptK_out_*``                   10 to 15 (own wire)    at most 66 fF of load
+``cand_out_*``                  9 to 14 (own wire)     at most 67 fF of load
+``scan_out``                    9 to 183 (own wire)    at most 71 fF of load
+``ring_out_data``               51 to 104 (own wire)   at most 226 fF of load
 ==============================  =====================  ==============================
 
 4 Power
@@ -233,7 +245,7 @@ heights, and the chip's straps must then follow the moved ones.
 4.3 Power and IR drop
 ---------------------
 
-The block's power on the sustained workload at the typical corner in run S6
+The block's power on the sustained workload at the typical corner in run S7
 is listed below for each grade. The static IR drop was 0.039% (0.70 mV) on
 the worse rail. The figures rest on the assumptions that follow the table.
 
@@ -241,7 +253,7 @@ the worse rail. The figures rest on the assumptions that follow the table.
 Grade    Block, mW     Own cells, mW       Clock, mW    SRAMs, mW
 =======  ============  ==================  ===========  =========
 75 MHz   110.5         46.3                11.1         64.2
-100 MHz  123.9         59.7                14.4         64.2
+100 MHz  123.8         59.6                14.5         64.2
 =======  ============  ==================  ===========  =========
 
 
@@ -256,7 +268,7 @@ Activity of the sustained workload  four points and one candidate in every cycle
 ==================================  ==============================================
 
 The chip's own drop at the block's pins adds to the block's, and the two
-together must stay under 3% per rail. With the block's share of run S6, the
+together must stay under 3% per rail. With the block's share of run S7, the
 chip may drop up to 2.9% at the block's pins, provided every met5 strap is
 fed.
 
@@ -271,7 +283,8 @@ block, built from the approved clock cells.
 The insertion delay of the trees is listed below in two forms. The model
 column gives the clock tree arcs of the timing models, from a sharp edge at
 the clock pin without derates, which is what the chip's tools read. The
-sign-off columns give the arrival at the register clock pins in run S6,
+sign-off columns give the arrival at the register clock pins in run M2,
+whose layout is run S7's,
 with sky130_fd_sc_hd__buf_4 driving the clock pin and the 5% derates, and the
 spread over all registers of the clock.
 
@@ -279,19 +292,20 @@ spread over all registers of the clock.
 Clock     Corner  Model, ns       Sign-off min / mean /    Spread, ns
                                   max, ns
 ========  ======  ==============  =======================  ==========
-clk       ss      3.22 to 3.77    3.75 / 4.05 / 4.30       0.55
-clk       ff      1.20 to 1.45    1.39 / 1.51 / 1.60       0.21
-ring_clk  ss      1.33 to 1.73    1.82 / 1.89 / 1.93       0.11
-ring_clk  ff      0.47 to 0.59    0.64 / 0.68 / 0.70       0.06
+clk       ss      3.22 to 3.77    3.73 / 4.02 / 4.27       0.54
+clk       ff      1.21 to 1.44    1.38 / 1.50 / 1.58       0.19
+ring_clk  ss      1.33 to 1.73    1.88 / 1.95 / 1.99       0.11
+ring_clk  ff      0.47 to 0.59    0.66 / 0.70 / 0.72       0.06
 ========  ======  ==============  =======================  ==========
 
-The registers on port paths lie within 0.264 ns of the mean arrival (port
+The registers on port paths lie within 0.272 ns of the mean arrival (port
 skew, worst corner), inside the 0.5 ns that sign-off allows. The tree is
 built by the flow's tree builder after the clock gates were placed at their
 registers (Senna-SPM specification, section 5.4), up to 13 cells from the pin
 to a register, counted through every buffer, inverter, gate and the mux. The
-SRAM clock pins arrive between 0.10 ns before and 0.19 ns after the mean of
-their lane's flops at ss (``make sram-clock-report`` on run S6's layout).
+SRAM clock pins arrive between 0.07 ns before and 0.21 ns after the mean of
+their lane's flops at ss (``make sram-clock-report`` on the layout of runs
+M2 and S7).
 
 The chip's tree should reach the block's ``clk`` pin earlier than the
 registers that talk to the block by the block's mean insertion delay, as the
@@ -348,9 +362,9 @@ alone. The models are listed below.
 Model                     Mode   Corner  Clocks               Clock tree arcs, ns
 ========================  =====  ======  ===================  ====================
 senna_spm_slow.lib        func   ss      clk, ring_clk        3.22 to 3.77 (clk)
-senna_spm_fast.lib        func   ff      clk, ring_clk        1.20 to 1.45 (clk)
+senna_spm_fast.lib        func   ff      clk, ring_clk        1.21 to 1.44 (clk)
 senna_spm_shift_slow.lib  shift  ss      clk                  3.22 to 3.86
-senna_spm_shift_fast.lib  shift  ff      clk                  1.20 to 1.45
+senna_spm_shift_fast.lib  shift  ff      clk                  1.21 to 1.44
 ========================  =====  ======  ===================  ====================
 
 The models of mode func were written from the constraints of mode func at
@@ -360,8 +374,7 @@ setup is cut, because mode func holds it at 0, so they hold its hold arcs
 and no setup arc.
 
 The models of mode shift were written in the same way from the constraints
-of mode shift (``senna_spm_shift.sdc``, 40 ns) and come from the views of
-run S6's layout. In mode shift ``scan_mode`` clocks the ring node from
+of mode shift (``senna_spm_shift.sdc``, 40 ns). In mode shift ``scan_mode`` clocks the ring node from
 ``clk`` and bypasses both reset synchronizers, so every port is timed on
 ``clk``, the ring ports and the resets included. ``scan_mode`` and
 ``scan_en`` are held at 1 and have no arc, and ``ring_clk`` reaches nothing.
@@ -399,20 +412,20 @@ The times of mode func are listed first.
 =====================  =================  =================  ==================  ==================
 Ports                  Setup ss, ns       Hold ss, ns        Setup ff, ns        Hold ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_in_*``           -2.44 to -0.38     1.76 to 3.05       -0.96 to -0.25      0.74 to 1.24
-``cand_in_*``          -2.50 to -1.23     2.53 to 3.10       -0.98 to -0.52      0.98 to 1.23
-``scan_in``            -1.98 to -1.08     1.86 to 2.73       -0.80 to -0.53      0.75 to 1.06
-``scan_en``            none               1.03               none                0.49
-``ring_in_data``       1.48 to 6.55       0.27 to 0.93       0.26 to 1.90        0.17 to 0.39
+``ptK_in_*``           -2.43 to -0.19     1.74 to 3.04       -0.95 to -0.18      0.71 to 1.23
+``cand_in_*``          -2.47 to -1.21     2.54 to 3.09       -0.98 to -0.52      0.99 to 1.22
+``scan_in``            -2.00 to -1.04     1.84 to 2.75       -0.81 to -0.52      0.75 to 1.07
+``scan_en``            none               0.97               none                0.48
+``ring_in_data``       1.61 to 6.58       0.30 to 0.80       0.31 to 1.92        0.18 to 0.35
 =====================  =================  =================  ==================  ==================
 
 =====================  =================  =================  ==================  ==================
 Ports                  Earliest ss, ns    Latest ss, ns      Earliest ff, ns     Latest ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_out_*``          4.32               5.37               1.57                1.92
-``cand_out_*``         4.29               5.22               1.57                1.91
-``scan_out``           4.27               5.91               1.57                2.13
-``ring_out_data``      2.48               3.38               0.86                1.18
+``ptK_out_*``          4.35               5.62               1.58                2.00
+``cand_out_*``         4.32               5.22               1.58                1.91
+``scan_out``           4.33               5.83               1.58                2.10
+``ring_out_data``      2.47               3.42               0.86                1.20
 =====================  =================  =================  ==================  ==================
 
 The times of mode shift, all against ``clk``, are listed below. The point,
@@ -421,25 +434,25 @@ candidate and scan ports read as in mode func.
 =====================  =================  =================  ==================  ==================
 Ports                  Setup ss, ns       Hold ss, ns        Setup ff, ns        Hold ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_in_*``           -2.44 to -0.38     1.76 to 3.05       -0.96 to -0.25      0.74 to 1.24
-``cand_in_*``          -2.50 to -1.23     2.53 to 3.10       -0.98 to -0.52      0.98 to 1.23
-``scan_in``            -1.98 to -1.08     1.86 to 2.73       -0.80 to -0.53      0.75 to 1.06
+``ptK_in_*``           -2.43 to -0.19     1.74 to 3.04       -0.95 to -0.18      0.71 to 1.23
+``cand_in_*``          -2.47 to -1.21     2.54 to 3.09       -0.98 to -0.52      0.99 to 1.22
+``scan_in``            -2.00 to -1.04     1.84 to 2.75       -0.81 to -0.52      0.75 to 1.07
 ``scan_en``            none               none               none                none
-``ring_in_data``       -0.60 to 4.48      2.56 to 3.22       -0.53 to 1.11       1.04 to 1.27
-``rst_n``              10.02              -1.76              3.10                -0.40
-``ring_rst_n``         0.21               3.07               -0.08               1.15
+``ring_in_data``       -0.47 to 4.50      2.60 to 3.10       -0.49 to 1.13       1.06 to 1.23
+``rst_n``              10.35              -1.77              3.19                -0.41
+``ring_rst_n``         0.03               3.20               -0.14               1.18
 =====================  =================  =================  ==================  ==================
 
 =====================  =================  =================  ==================  ==================
 Ports                  Earliest ss, ns    Latest ss, ns      Earliest ff, ns     Latest ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_out_*``          4.32               5.37               1.57                1.92
-``cand_out_*``         4.29               5.22               1.57                1.91
-``scan_out``           4.27               5.91               1.57                2.13
-``ring_out_data``      4.55               5.67               1.65                2.06
+``ptK_out_*``          4.35               5.62               1.58                2.00
+``cand_out_*``         4.32               5.22               1.58                1.91
+``scan_out``           4.33               5.83               1.58                2.10
+``ring_out_data``      4.55               5.73               1.66                2.08
 =====================  =================  =================  ==================  ==================
 
-The largest time of mode shift is the setup of ``rst_n`` at ss (10.02 ns).
+The largest time of mode shift is the setup of ``rst_n`` at ss (10.35 ns).
 Its path runs through the reset bypass to the enables of the bucket store's
 flag clock gates.
 
@@ -458,7 +471,8 @@ the wrapper's load at the outputs. Every port time of section 6.2 must agree
 within 20 ps, and a port that has a time on one side and none on the other
 fails. The resets are left out of the comparison of mode func, since the
 block bounds them there by a maximum delay that a Liberty arc cannot hold.
-In mode shift they are compared like any other input.
+In mode shift they are compared like any other input, but for ``rst_n``
+(below).
 
 KLayout reads the GDS and checks its outline, pin shapes and pin labels
 against the LEF, and that no obstruction covers a pin. OpenROAD then reads
@@ -470,32 +484,30 @@ diodes nor supply pins. Every supply pin of every cell and SRAM in the
 powered netlist must be on VDD where its LEF gives it use POWER and on VSS
 where it gives use GROUND.
 
-The largest differences of the views of run S6's layout are listed below.
+The largest differences of the views of run S7 are listed below.
 
 =====  ======  ==========  ==========  ==========  ==========  ==============
 Mode   Corner  Setup, ps   Hold, ps    Late, ps    Early, ps   Port times
 =====  ======  ==========  ==========  ==========  ==========  ==============
-func   ss      -16.2       +8.5        -3.4        +3.0        1731
-func   ff      -2.1        +2.8        +1.6        -1.7        1731
-shift  ss      -27.2       +8.5        -3.4        -3.7        1734
-shift  ff      -13.2       +2.8        +1.6        -1.4        1734
+func   ss      -15.3       +7.9        -3.4        -3.4        1731
+func   ff      -2.5        +2.8        +2.2        -1.7        1731
+shift  ss      -15.3       +7.9        -3.3        -3.4        1732
+shift  ff      -2.5        +2.8        +2.2        -2.2        1732
 =====  ======  ==========  ==========  ==========  ==========  ==============
 
-Every port time of mode func agrees within the tolerance at both corners,
-and so does every port time of mode shift but the setup of ``rst_n``, which
-the read-back leaves out in mode shift. It reads 27.2 ps less in the ss
-model than in the block (10.0204 against 10.0476 ns), and 13.2 ps less at
-ff, the same at every input slew of the model's table, and the layout
-tool's timer gives the block exactly the model's values. It arises at the
-reset bypass mux, whose select ``scan_mode`` holds at 1. OpenROAD gives the
-mux output a slew of 0.199 ns where the layout tool's timer gives 0.141 ns,
-which makes the next inverter 24 ps slower in OpenROAD, on a path with
-about 30 ns of slack.
-Without ``rst_n`` the largest setup difference of mode shift is -16.2 ps at
-ss and -2.2 ps at ff. ``scan_mode``, ``scan_en`` and ``ring_clk`` have no
-time on either side in mode shift. The GDS read-back passes, and the powered
-netlist matches the final DEF in 91,530 cells and 149,887 signal pins, with
-260,614 supply pins on their nets and 434,349 fill cells left out.
+Every compared port time agrees within the tolerance in both modes at both
+corners. The setup of ``rst_n`` in mode shift is left out. In the views of
+run S6's layout it read 27.2 ps less in the ss model than in the block
+(10.0204 against 10.0476 ns), and 13.2 ps less at ff, the same at every
+input slew of the model's table, and the layout tool's timer gave the block
+exactly the model's values. It arises at the reset bypass mux, whose select
+``scan_mode`` holds at 1. OpenROAD gives the mux output a slew of 0.199 ns
+where the layout tool's timer gives 0.141 ns, which makes the next inverter
+24 ps slower in OpenROAD, on a path with about 30 ns of slack.
+``scan_mode``, ``scan_en`` and ``ring_clk`` have no time on either side in
+mode shift. The GDS read-back passes, and the powered netlist matches the
+final DEF in 93,853 cells and 154,542 signal pins, with 269,906 supply pins
+on their nets and 433,019 fill cells left out.
 
 The self-test fails on every broken view: for mode shift a setup arc 0.1 ns
 late, a pin left out, a bus bit without timing and a missing model, and for
@@ -510,7 +522,7 @@ the lanes and the window, up to 2.6 mm from their pins, and one output with
 88 fF of its own wire read 21.4 ps early in the ss model, beyond the
 tolerance; with the registers at the east edge the outputs agree within
 8 ps, and the inputs, whose registers stay beside their lanes, within
-16.2 ps (run S6). The read-back times the block from ``senna_spm.sdc``
+15.3 ps (run S7). The read-back times the block from ``senna_spm.sdc``
 (10.0 ns) in mode func and from ``senna_spm_shift.sdc`` (40 ns) in mode
 shift, and its port times do not depend on the period.
 
@@ -607,7 +619,9 @@ Chain  Flops   Chain  Flops   Chain  Flops   Chain  Flops
 
 The tester drives ``rst_n`` and ``ring_rst_n`` directly in scan mode. The
 shift constraints are those of ``senna_spm_shift.sdc``, with 20 ns budgets on
-every port against ``clk``.
+every port against ``clk``. The 144 spare flops are plain flops held in
+reset with their clock tied low, so they are in no chain and hold no test
+state.
 
 10 SRAM model
 =============
@@ -663,12 +677,12 @@ The items below are open for this hand-off. None of them is a sign-off item.
 Item                                                    State
 ======================================================  ==================================================
 Clock tree aim                                          about 8 levels and 3 ns were the aim; the tree has
-                                                        up to 13 cells and 4.05 ns at ss in run S6 (12 to
+                                                        up to 13 cells and 4.02 ns at ss in run S7 (12 to
                                                         15 cells and 4.35 ns in release 1.2)
 Candidate input gates                                   each of the eight gates sees the clock about
                                                         1.5 ns before the mean of the port registers,
                                                         so ``cand_in_valid`` keeps the least setup
-                                                        margin of the block at 10.0 ns (+0.275 ns)
+                                                        margin of the block at 10.0 ns (+0.263 ns)
 Setup of ``scan_en``                                    timed in no mode: mode func holds ``scan_en`` at
                                                         0 and mode shift at 1, so no model has a setup
                                                         arc on it and neither mode's constraints time its
@@ -687,7 +701,7 @@ Input registers                                         beside their lanes, not 
                                                         the inputs carry up to 203 fF of the block's wire
 SRAM input slew                                         sign-off holds the SRAM inputs to the design-wide
                                                         1.5 ns; the own check ``sram-slew`` holds them to
-                                                        0.5 ns (0.461 ns worst in run S6, with all 440
+                                                        0.5 ns (0.463 ns worst in run S7, with all 440
                                                         channel buffers kept from repair)
 SRAM clock pins                                         reported against their lanes' flops by ``make
                                                         sram-clock-report``, not judged by a check
@@ -695,6 +709,10 @@ Long data crossings                                     the point and candidate 
                                                         from the west pins to the east pins and carry most
                                                         of the data-buffer power (runs/repair_buffers.rst)
 SRAM timing and power                                   estimates (section 10)
+Metal-only changes                                      the stage refuses no edit on a scan or clock pin,
+                                                        which the own checks on the changed layout must
+                                                        catch, and no rehearsal has moved a spare diode
+                                                        onto a net (Senna-SPM design review, section 8)
 Late candidates                                         a late candidate still enters its slot as a tower
                                                         member, which no later comparison reads; one in
                                                         flight at a core reset is covered by release 1.1's

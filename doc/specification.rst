@@ -536,7 +536,7 @@ built, FIXED at legal sites, and the legalization of the clock tree stage
 moves other cells aside. The plan was to place them before global
 placement, which was tried first. The tree builder's result then moved
 from 4.05 to 5.12 ns at ss, with 5,655 hold buffers against 1,451 and 2.1 mW
-more at 75 MHz (48.45 mW against the 47.0 mW goal, runs M0 and M1). The
+more at 75 MHz (48.46 mW against the 47.0 mW goal, runs M0 and M1). The
 tree builder's latency moved by up to 1.4 ns with changes as small as
 taking the spare flops or the spare gates out of a placed layout, and came
 out 0.4 to 0.9 ns later with the spares in place than without them in
@@ -548,10 +548,11 @@ the reach is 150 um and a group may step over up to 12 um of flops.
 The script writes the plan of every spare cell and its site, which ``make
 check-spares`` compares with the layout behind the tree and the final
 layout. The spare count and area and the distance from each register to the
-nearest whole group are listed below.
+nearest whole group are listed below, from run M2 and the release run S7,
+whose layouts are the same file.
 
 =================================================  ================
-Item                                               Run M2
+Item                                               Runs M2 and S7
 =================================================  ================
 Groups, spare cells                                144, 2,160
 Spare cell area                                    17,837 um2

@@ -127,6 +127,22 @@ G3     4fac31c+  finished, sign-off   +0.275    0      +0.075    0           n/a
 S6     0c723fe   routed, sign-off     +0.275    0      +0.075    0           clean  519,077      runs/signoff_s6.rst
                  of both grades,
                  SIGNOFF PASS
+M0     0b20314+  finished, sign-off   +0.175    0      +0.098    0           n/a    not taken    runs/spares.rst
+                 groups at 10.0 ns
+V0     0b20314+  rehearsal on M0,     +0.175    0      +0.098    0           clean  554,950      runs/rehearsal.rst
+                 sign-off (FAIL:
+                 goals, record)
+M1     0b20314+  finished, sign-off   +3.384    0      +0.075    0           n/a    not taken    runs/spares.rst
+                 groups at 75 MHz
+                 (48.46 mW, over)
+M2     0b20314+  finished, sign-off   +0.263    0      +0.081    0           n/a    not taken    runs/spares.rst
+                 groups, both grades
+V1     2b7ffa7   rehearsal on M2,     +0.263    0      +0.081    0           clean  535,650      runs/rehearsal.rst
+                 sign-off (FAIL:
+                 goals, record)
+S7     ab8cfe8   routed, sign-off     +0.263    0      +0.081    0           clean  535,652      runs/signoff_s7.rst
+                 of both grades and
+                 the rehearsal
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of
@@ -161,3 +177,10 @@ finished layout. A commit marked - is an earlier state of the RTL that the
 commit holds, with the read of the leaving slot one cycle ahead. Run S6 is
 release 2.0's make signoff from a clean checkout, whose setup is the worst
 at 10.0 ns (+3.608 ns at 13.333 ns).
+
+Runs M0 to M2 place the spare cells of release 2.1 (runs/spares.rst): M0
+and M1 before global placement, M2 behind the clock tree. Their setup is the
+worst at 10.0 ns but for M1's, which is at 13.333 ns, and V0 and V1 are the
+trial sign-off runs of the metal-only rehearsal on M0's and M2's layouts
+(runs/rehearsal.rst). Run S7 is release 2.1's make signoff from a clean
+checkout, whose setup is the worst at 10.0 ns.

@@ -1,6 +1,6 @@
-=========================================
+============================================
 Spare cells: placement trials, runs M0 to M2
-=========================================
+============================================
 
 Release 2.1 adds 15-cell spare groups on a diamond lattice over the rows
 (Senna-SPM specification, section 5.5). The plan placed them before global
@@ -32,7 +32,7 @@ M2     144 groups of 15 cells, behind the tree     3.64 to 3.93     338 + 1,189 
                                                                                   10.0 ns
 =====  ==========================================  ===============  ============  ===========  ============  ===========
 
-Run M0's cell power is from its rehearsal's sign-off at 10.0 ns (run R0),
+Run M0's cell power is from its rehearsal's sign-off at 10.0 ns (run V0),
 against 59.66 mW in run S6 at that period, and run M0 stopped there. Run
 M1's power breaks down (make power-breakdown) into 12.42 mW of clock cells
 (S6: 11.09), 15.65 mW of flops (16.00) and 20.38 mW of combinational cells
@@ -92,3 +92,10 @@ Its sign-off groups at both grades gave setup +3.596 ns at 13.333 ns and
 +0.263 ns at 10.0 ns, hold +0.081 ns at ff, and block power 110.50 mW at
 75 MHz and 123.83 mW at 100 MHz (110.54 and 123.88 in run S6). Not run on
 M2: the whole sign-off, which the release run S7 covers.
+
+The picture below shows the layout behind the tree of run S7, the same as
+M2's, drawn by scripts/layout_picture.tcl from its cts.def. The spare groups
+are the short bars on the lattice, over the street, the end rows and the
+port register bands.
+
+.. image:: spares.png

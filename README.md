@@ -19,15 +19,91 @@ The grades are listed below.
 
 ![Routed layout](runs/routed.png)
 
-The block is **signed off at both grades** as release 2.0. The whole
-sign-off run S6 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of commit 0c723fe) built the layout and ended in `SIGNOFF PASS senna_spm:
-30 passed` and `SIGNOFF PASS senna_spm-100: 30 passed`, and every own check,
-self-test, RTL check and read-back of the hand-off views passed, so `make
-signoff` exited 0 (runs/signoff_s6.rst). `signoff run ... --release` on that
-database ended in `SIGNOFF PASS senna_spm: 31 passed` and `SIGNOFF PASS
-senna_spm-100: 31 passed` (not applicable: frozen, rebuilt, levels), with the
-record group passing 22 of 22 items of each against runs/signoff.csv.
+The block is **signed off at both grades** as release 2.1. The whole
+sign-off run S7 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit ab8cfe8) built the layout and ended in `SIGNOFF PASS senna_spm:
+30 passed`, `SIGNOFF PASS senna_spm-100: 30 passed` and `SIGNOFF PASS
+senna_spm-rehearsal: 31 passed`, and every own check, self-test, RTL check
+and read-back of the hand-off views passed, so `make signoff` exited 0
+(runs/signoff_s7.rst). `signoff run ... --release` on that database ended
+in `SIGNOFF PASS senna_spm: 31 passed` and `SIGNOFF PASS senna_spm-100: 31
+passed` (not applicable: frozen, rebuilt, levels), with the record group of
+each passing 22 of 22 items against runs/signoff.csv.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with spare cells in its base layers, a metal-only
+ECO stage proven by a rehearsal that changes no function, and timing views
+of mode shift. It is the database that run S7 built from commit ab8cfe8.
+The behaviour at the ports is release 2.0's, cycle for cycle, at both
+grades, and the testbench is the locked one. What changed, each with its run
+record:
+
+- 144 spare groups of 15 approved cells (inverters, nand2, nor2, a21oi,
+  o21ai, mux2, xor2, a reset flop, a diode and a tie cell each) stand FIXED
+  on a diamond lattice of 132.08 um over the rows, every input tied low and
+  every output open (Senna-SPM specification, section 5.5). The plan placed
+  them before global placement, but there they moved the clock tree builder's
+  result from 4.05 to 5.12 ns and took cell power at 75 MHz to 48.46 mW
+  (runs M0 and M1), so they go in behind the clock tree, where placement and
+  tree stay release 2.0's (run M2; runs/spares.rst). `make check-spares`
+  holds every group whole, fixed at its planned site, tied and unloaded, and
+  every register within 150 um of a group, on the layout behind the tree and
+  on the final layout. CI runs it behind the tree, where the spares first
+  stand.
+- `make metal-eco` makes a later change by pin reconnections alone: the
+  touched nets are routed again with every other wire held, spliced back and
+  checked (no cell added, removed, resized or moved, no other net's wire
+  changed, no router or antenna violation), and the finish stage draws fill
+  and the GDS (specification, section 5.6). `make eco-rehearsal` replaces
+  three gates on real paths in a lane, the window and the ring node by the
+  nearest spares of the same function, and `signoff/senna_spm_rehearsal.toml`
+  signs it off at 10.0 ns against the final layout (runs/rehearsal.rst).
+- `make views` writes Liberty models of mode shift at ss and ff, which the
+  read-back holds to the block within 20 ps, and the read-back also holds
+  the powered netlist to the final layout and every supply pin to its rail
+  (integration notes, sections 6.2, 6.3 and 12).
+- The spare plan and the stage were reviewed before the first sign-off run
+  (design review, section 8), and `make signoff` runs the rehearsal, its
+  sign-off, the own checks on its layout and its slack record after the two
+  grades.
+
+The figures of release 2.1 at both grades are listed below against release
+2.0, each from its whole sign-off run.
+
+| Figure | Release 2.0 (S6), 75 MHz | Release 2.1 (S7), 75 MHz | Release 2.0 (S6), 100 MHz | Release 2.1 (S7), 100 MHz |
+|---|---|---|---|---|
+| Setup, func, ss / tt / ff | +3.608 / +4.812 / +5.162 ns | +3.596 / +4.810 / +5.189 ns | +0.275 / +1.487 / +1.948 ns | +0.263 / +1.477 / +1.949 ns |
+| Setup, shift, ss / tt / ff | +5.661 / +12.321 / +15.025 ns | +5.338 / +12.165 / +14.937 ns | same as 75 MHz | same as 75 MHz |
+| Hold, func, ss / tt / ff | +0.412 / +0.176 / +0.075 ns | +0.415 / +0.190 / +0.081 ns | same as 75 MHz | same as 75 MHz |
+| Hold, shift, ss / tt / ff | +0.321 / +0.130 / +0.068 ns | +0.324 / +0.171 / +0.081 ns | same as 75 MHz | same as 75 MHz |
+| Clock latency, ss / tt / ff (mean) | 4.05 / 2.26 / 1.51 ns | 4.02 / 2.24 / 1.50 ns | same | same |
+| Clock skew, port skew, clock-pin slew at tt | 0.55, 0.264 ns, 134.7 ps | 0.54, 0.272 ns, 135.4 ps | same | same |
+| Cells synthesized, placed | 29,321, 38,777 | 29,321, 41,100 (2,160 spares among them) | same | same |
+| Cell area | 519,077 um2 | 535,652 um2, of which 17,837 um2 spares (517,815 without) | same | same |
+| Spare groups, spare share of cell area | none | 144 groups of 15 cells, 3.33% | same | same |
+| Register to nearest spare group, 99th percentile and worst | | 133.8 and 145.6 um | same | same |
+| Hold buffers | 1,451 (1.14%) | 1,541 (1.18%) | same | same |
+| Cell power (clock / sequential / combinational) | 46.329 mW (11.09 / 16.00 / 19.24) | 46.295 mW (11.11 / 15.97 / 19.22) | 59.657 mW (14.45 / 20.61 / 24.60) | 59.607 mW (14.47 / 20.57 / 24.57) |
+| Cell power goal | at most 47.0 mW | at most 47.0 mW | at most 62.7 mW | at most 62.7 mW |
+| Block power (SRAMs at 8 mW each), IR drop | 110.54 mW, 0.039% | 110.50 mW, 0.039% | 123.88 mW, 0.039% | 123.83 mW, 0.039% |
+| Points, candidates | 300, 75 M/s | 300, 75 M/s | 400, 100 M/s | 400, 100 M/s |
+| Point and candidate latency | 7, 37 cycles | 7, 37 cycles | 7, 37 cycles | 7, 37 cycles |
+
+The metal-only rehearsal (run S7) replaced a nand2 of lane 1, an a21oi of
+the window and a nand2 of the ring node by spares: no cell was added,
+removed, resized or moved, and 17 nets were rerouted, the 16 of the edit
+list and the metal fill. Setup through the replaced gates at 10.0 ns went
+from +1.394, +4.271 and +4.847 ns to +1.545, +4.256 and +4.818 ns, and hold
+at ff from +1.074, +0.422 and +0.338 ns to +1.035, +0.424 and +0.355 ns.
+
+Open, none of them a sign-off item: the clock tree is still up to 13 stages
+deep (4.02 ns mean at ss), and the candidate valid keeps the least setup
+margin at 10.0 ns (+0.263 ns). Nothing times `scan_en`'s change between
+shift and capture, since mode func holds it at 0 and mode shift at 1. The
+metal-only stage refuses no edit on a scan or clock pin, and the rehearsal
+moves no spare diode. The items of earlier releases still stand, and the
+integration notes (section 12) list them.
 
 ## Release 2.0
 
@@ -98,6 +174,7 @@ a link to an empty folder outside the checkout.
 
 | Release | Commit | Command | Run |
 |---|---|---|---|
+| 2.1, both grades and the rehearsal | ab8cfe8 | `make signoff` (needs the git history back to ad896ba) | S7 |
 | 2.0, both grades | 0c723fe | `make signoff` | S6 |
 | 1.2 | 5d6444b | `make signoff` (release 1.1's database and the late-candidate ECO on it) | S5 |
 | 1.1 | 5d6444b or 35850c3 | `make signoff-base` at 5d6444b, or `make signoff` at 35850c3 | S5B, S4 |
@@ -232,41 +309,43 @@ commit (or `make views` after `make signoff-layout`); they appear in
 
 ## Targets and results
 
-Each figure comes from run S6 (release 2.0, commit 0c723fe) unless its
+Each figure comes from run S7 (release 2.1, commit ab8cfe8) unless its
 source says otherwise, and holds at both grades where only one figure is
 given. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
-recorded figures of both configurations.
+recorded figures of both grades and of the rehearsal.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +3.608 ns (func), +5.661 ns (shift) | S6 sign-off, `senna_spm` |
-| 100 MHz grade, ss 1.60 V 100 C | 10.0 ns | setup slack +0.275 ns (func) | S6 sign-off, `senna_spm-100` |
-| Hold, every corner and mode | met | +0.075 ns (func), +0.068 ns (shift) at ff | S6 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S6 sign-off |
-| SRAM input slew | at most 0.5 ns at ss | 0.461 ns worst | make checks (sram-slew), S6 |
-| Cells | about 34,000 | 29,321 synthesized, 38,777 placed | S6 sign-off |
-| Cell area | | 519,077 um2 (367,410 um2 synthesized) | S6 sign-off |
+| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +3.596 ns (func), +5.338 ns (shift) | S7 sign-off, `senna_spm` |
+| 100 MHz grade, ss 1.60 V 100 C | 10.0 ns | setup slack +0.263 ns (func) | S7 sign-off, `senna_spm-100` |
+| Hold, every corner and mode | met | +0.081 ns (func), +0.081 ns (shift) at ff | S7 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S7 sign-off |
+| SRAM input slew | at most 0.5 ns at ss | 0.463 ns worst | make checks (sram-slew), S7 |
+| Cells | about 34,000 | 29,321 synthesized, 41,100 placed (2,160 spares among them) | S7 sign-off |
+| Cell area | | 535,652 um2 with 17,837 um2 of spares (367,410 um2 synthesized) | S7 sign-off |
 | Window depth | 16 to 32, nearest 34,000 cells | 32 (tower rate 2.34 MHz at 75 MHz, 3.13 MHz at 100 MHz) | runs/window_depth.rst |
-| Point throughput | 300 M points/s (400 M at 100 MHz) | 300.0 and 400.0 M/s | bench test=workload, S6 |
-| Candidate throughput | 75 M candidates/s (100 M at 100 MHz) | 75.0 and 100.0 M/s | bench test=workload, S6 |
-| Point latency | at most 7 cycles | 7 | bench test=workload, S6 |
-| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S6 |
-| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 43.9% | S6 sign-off, make checks |
-| Clock tree | about 8 levels, 3 ns at ss | not met: up to 13 stages, 4.05 ns mean at ss, skew 0.55 ns, port skew 0.264 ns, clock-pin slew 134.7 ps at tt | S6 sign-off |
-| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S6 |
-| Output registers | at the east end | every stream output within 200 um of its register (136 um worst) | make checks (output-registers), S6 |
-| View read-back | model port times within 20 ps of the block | 16.2 ps worst (inputs at ss), outputs within 3.4 ps | make views-readback, S6 |
-| Scan | 8 chains within 10% | 8 x 1397-1398 flops, shift simulation clean | make checks, S6 |
-| Clock gating | every stage, slot and counter bank | 95.80% of flops gated | make checks, S6 |
-| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S6 |
-| Static IR drop | under 3% per rail | 0.039% (0.70 mV, SRAMs at 8 mW, estimate) | S6 sign-off |
-| Hold buffers | under 8% of cell area | 1.14% | make checks, S6 |
-| Cell power, 75 MHz | at most 47.0 mW (clock + sequential + combinational) | 46.33 mW (clock 11.09, sequential 16.00, combinational 19.24) | S6 sign-off, goals group |
-| Cell power, 100 MHz | at most 62.7 mW | 59.66 mW (clock 14.45, sequential 20.61, combinational 24.60) | S6 sign-off, goals group |
-| Power | | 110.5 mW at 75 MHz and 123.9 mW at 100 MHz on the workload, typical corner, 64.2 mW of it in the SRAMs at 8 mW each (estimate) | S6 sign-off |
-| Ports against release 1.2 | cycle for cycle | every port equal in 3 x 200,000 cycles | make check-lockstep, S6 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 99.3% branches; all mutants killed | S6 sign-off |
-| DRC, LVS, antennas | clean | clean | S6 sign-off |
+| Point throughput | 300 M points/s (400 M at 100 MHz) | 300.0 and 400.0 M/s | bench test=workload, S7 |
+| Candidate throughput | 75 M candidates/s (100 M at 100 MHz) | 75.0 and 100.0 M/s | bench test=workload, S7 |
+| Point latency | at most 7 cycles | 7 | bench test=workload, S7 |
+| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S7 |
+| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.1% | S7 sign-off, make checks |
+| Clock tree | about 8 levels, 3 ns at ss | not met: up to 13 stages, 4.02 ns mean at ss, skew 0.54 ns, port skew 0.272 ns, clock-pin slew 135.4 ps at tt | S7 sign-off |
+| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S7 |
+| Output registers | at the east end | every stream output within 200 um of its register (136 um worst) | make checks (output-registers), S7 |
+| View read-back | model port times within 20 ps of the block | 15.3 ps worst (inputs at ss), outputs within 3.4 ps, in modes func and shift; powered netlist as the layout | make views-readback, S7 |
+| Scan | 8 chains within 10% | 8 x 1397-1398 flops, shift simulation clean | make checks, S7 |
+| Clock gating | every stage, slot and counter bank | 95.80% of flops gated (spare flops apart) | make checks, S7 |
+| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S7 |
+| Static IR drop | under 3% per rail | 0.039% (0.70 mV, SRAMs at 8 mW, estimate) | S7 sign-off |
+| Hold buffers | under 8% of cell area | 1.18% | make checks, S7 |
+| Cell power, 75 MHz | at most 47.0 mW (clock + sequential + combinational) | 46.30 mW (clock 11.11, sequential 15.97, combinational 19.22) | S7 sign-off, goals group |
+| Cell power, 100 MHz | at most 62.7 mW | 59.61 mW (clock 14.47, sequential 20.57, combinational 24.57) | S7 sign-off, goals group |
+| Power | | 110.5 mW at 75 MHz and 123.8 mW at 100 MHz on the workload, typical corner, 64.2 mW of it in the SRAMs at 8 mW each (estimate) | S7 sign-off |
+| Ports against release 1.2 | cycle for cycle | every port equal in 3 x 200,000 cycles | make check-lockstep, S7 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 99.3% branches; all mutants killed | S7 sign-off |
+| DRC, LVS, antennas | clean | clean | S7 sign-off |
+| Spare cells | 2% to 4% of cell area, every register within about 150 um of a group | 144 groups, 3.33%, 145.6 um worst (133.8 um 99th percentile) | make check-spares, S7 |
+| Metal-only rehearsal | no cell added, removed, resized or moved; nets as listed | 0 / 0 / 0 / 0, 17 nets (16 listed and the fill), SIGNOFF PASS | S7 sign-off, `senna_spm-rehearsal` |
 
 The SRAM macros have a typical-only timing model and only a scalar power
 figure, so every SRAM timing, power and IR figure is an estimate. Open items and the known
@@ -283,10 +362,13 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants of the 75 MHz grade and design and bench of the 100 MHz grade, the model's hand-worked cases, the RTL checks, synthesis, layout through placement, the approved-cell, floorplan and equivalence checks and the early sign-off runs of both grades |
+| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants of the 75 MHz grade and design and bench of the 100 MHz grade, the model's hand-worked cases, the RTL checks, the rehearsal's ceiling, synthesis, layout through the clock tree, the approved-cell, floorplan, equivalence and spare checks and the early sign-off runs of both grades |
 | `make synth` | Synthesis on the approved cells (`WINDOW_DEPTH=N` to try another depth) |
 | `make place` | Floorplan, scan insertion, placement and stitching |
-| `make cts route eco finish` | Clock tree, routing, the ECO stage on the routed layout, fill, GDS and parasitics |
+| `make cts route eco finish` | Clock tree and spare cells, routing, the ECO stage on the routed layout, fill, GDS and parasitics |
+| `make check-spares` | Every spare group whole, fixed at its planned site, tied and unloaded, and every register within 150 um of a group, on the layout behind the tree and the final layout (`check-spares-selftest` shows it failing) |
+| `make metal-eco` | A metal-only change on the final layout from an edit list of pin reconnections (`METAL_ECO_EDITS`, `METAL_ECO_BUILD`) |
+| `make eco-rehearsal` | The metal-only rehearsal of `eco/rehearsal.txt` in `build/rehearsal`, with `eco-rehearsal-signoff`, `eco-rehearsal-checks` and `eco-rehearsal-slacks`; `plan-rehearsal` writes the edit list from a final layout |
 | `make views` | Hand-off views in `build/handoff` (GDS, LEF, Liberty at ss and ff, netlists, SPEF, SDC of both grades and of mode shift, scan chain order) |
 | `make views-readback` | Reads the views back with the chip's tools and compares the models' port timing with the block's (`views-readback-selftest` shows it failing on broken views) |
 | `make datasheet-figures` | Prints the integration notes' tables of pin loads, clock insertion and port times from the views, the read-back and the sign-off run |
@@ -296,9 +378,12 @@ which also says which tool runs each step.
 | `make sram-clock-report` | SRAM clock pin arrivals and slews against their lanes' flops at ss and ff, on the final layout |
 | `make check-lockstep`, `check-window-count` | The RTL against release 1.2 at every port, and the window's count in every case (each with a `-selftest` that must fail) |
 | `make class-paths` | The worst setup path of each timing class at ss and the worst hold path at ff, on a sign-off run's parasitics (`CLASS_RUN`, `CLASS_SDC`) |
-| `make signoff` | The database from a clean checkout, the sign-off runs of both grades (`SIGNOFF_ARGS=--record` records them), the project's own checks, the RTL checks, the views' read-back and the paths by class |
+| `make signoff` | The database from a clean checkout, the sign-off runs of both grades (`SIGNOFF_ARGS=--record` records them), the project's own checks, the RTL checks, the views' read-back, the paths by class, and the metal-only rehearsal with its sign-off, own checks and slacks |
 
-`build/` should be a link to a folder outside the checkout.
+`build/` should be a link to a folder outside the checkout. `make signoff`
+and `make ci` need the git history back to commit ad896ba, since
+`make check-lockstep` takes release 1.2's RTL from it; a shallow clone or a
+release archive fails that check, which names the missing commit.
 
 The approved-cell list and its check are deliverables for the chip team.
 `make cells` writes the list into `build/cells/approved.txt` with
@@ -319,7 +404,8 @@ section 11) give the details.
 | `constraints/` | SDC of modes func (both grades) and shift, and of the layout |
 | `flow/` | Floorplan, pins, power grid, scan, placement and later stages |
 | `scripts/` | Approved-cell list and its check (deliverables for the chip team), the project's own checks, the views' read-back |
+| `eco/` | Edit list of the metal-only rehearsal, generated by `make plan-rehearsal` |
 | `tools/` | Everything that names a particular tool |
-| `signoff/` | Sign-off configurations of both grades and their common part, locked limits and open items |
+| `signoff/` | Sign-off configurations of both grades, of the metal-only rehearsal and their common part, locked limits and open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run records, pictures and report excerpts |
