@@ -60,7 +60,8 @@ record:
   nearest spares of the same function, and `signoff/senna_spm_rehearsal.toml`
   signs it off at 10.0 ns against the final layout (runs/rehearsal.rst).
 - `make views` writes Liberty models of mode shift at ss and ff, which the
-  read-back holds to the block within 20 ps, and the read-back also holds
+  read-back holds to the block within 20 ps (but for `rst_n`, whose setup
+  the two timers read 27 ps apart in mode shift), and the read-back also holds
   the powered netlist to the final layout and every supply pin to its rail
   (integration notes, sections 6.2, 6.3 and 12).
 - The spare plan and the stage were reviewed before the first sign-off run
