@@ -539,8 +539,9 @@ from each reset pin to its synchronizer is bounded inside the block to one
 Reset               Minimum length                              First accepting edge                           Interface section
 ==================  ==========================================  =============================================  =========================================
 ``rst_n``           8 ``ring_clk`` cycles (400 ns), with        6th rising ``clk`` edge after the rise, when   Senna-SPM interface, section 7.1
-                    ``ring_clk`` running and ``ring_rst_n``     the length rule holds. Otherwise when
-                    high for the last 8 of them                 STATUS shows the core ready
+                    ``ring_clk`` running and ``ring_rst_n``     the length rule holds and ``ring_rst_n``
+                    high for the last 8 of them                 stays high until then. Otherwise when
+                                                                STATUS shows the core ready
 ``ring_rst_n``      4 ``ring_clk`` cycles (200 ns) and 8        3rd rising ``ring_clk`` edge after the rise    Senna-SPM interface, section 7.3
                     ``clk`` cycles
 Both together       each its own length                         as for ``rst_n``                               Senna-SPM interface, section 7.4

@@ -8,6 +8,11 @@ its ports and registers. It is complete enough to build a reference model and
 a testbench from. The internal structure is described in the Senna-SPM
 specification.
 
+Revision 2.1.1 (2026-12-27) of release 2.1 corrects the STATUS timing after a
+ring reset and states outcomes that earlier revisions left open, in sections
+4.1, 5, 6.1 to 6.3, 7.1, 7.3, 8 and 9. The behaviour at the ports is
+unchanged.
+
 1 Ports
 =======
 
@@ -249,7 +254,7 @@ the next start ends the tower. Releases 1.0 and 1.1 compared a late candidate
 with the members of its tower still held, so its outcome depended on which of
 them were left. ``cand_in_start`` is ignored when ``cand_in_valid`` is low.
 Candidates accepted after reset and before the first start marker belong to
-no tower. They are never compared and always kept.
+no tower. They are never compared, always kept and not counted as violations.
 
 4.2 Pair rule
 -------------
@@ -302,9 +307,9 @@ Address   Name           Type  Reset     Fields
 ========  =============  ====  ========  ===================================================
 
 A write of 0 to THRESHOLD stores 1, and a write whose 16-bit value is above 8
-stores 8. Unused bits
-of the settings registers read as 0. The counters are listed below. Each is 32
-bits wide and wraps.
+stores 8. Unused bits of the settings registers read as 0. Reads of APPLY and
+SNAPSHOT return 0. The counters are listed below. Each is 32 bits wide and
+wraps.
 
 =====  ==================================================================
 N      Counter
@@ -317,8 +322,8 @@ N      Counter
 14     contract violations
 =====  ==================================================================
 
-A count is added within 4 cycles of the point leaving or, for candidates
-accepted and violations, within 4 cycles of acceptance. Dropped candidates are
+A count is added within 4 cycles after the point leaves or, for candidates
+accepted and violations, within 4 cycles after acceptance. Dropped candidates are
 counted as they leave.
 
 6 Ring and transfers
@@ -334,7 +339,9 @@ writes pass unchanged. A write addressed to node 1 takes effect at that edge.
 A read addressed to node 1 leaves as a read reply (op 3) with the same node and
 register and the register's value as data. A read that the node cannot answer
 (section 6.4) leaves unchanged as op 2, so the master can see that it was not
-served.
+served. ``ring_clk`` may stop while no transfer is open or waiting. The core
+keeps its working settings, and after a core reset the ports open only once
+``ring_clk`` runs again.
 
 6.2 Busy
 --------
@@ -346,15 +353,21 @@ the shadows, never an open transfer. An APPLY written while an apply or a
 reload is open waits and starts when it closes, and a SNAPSHOT written while
 a snapshot is open waits likewise. A waiting apply goes ahead of a reload and
 serves as one, and a second write of a waiting kind is merged with the first.
-An apply and a snapshot may be open at the same time. The master reads STATUS
-until busy is clear to know that its transfers are done.
+An apply and a snapshot may be open at the same time. A core reset does not
+abandon an apply. One that the core has not copied when ``rst_n`` falls is
+copied after the release and serves as the reload, and an apply waiting behind
+it starts when it closes, so the settings can change once more shortly after
+the ports open. The master reads STATUS until busy is clear to know that its
+transfers are done.
 
 6.3 Apply
 ---------
 
 An apply copies the four settings registers into a staging bank when its
 transfer starts, and a write to a settings register made while the apply is
-waiting is therefore included. The clk domain copies the staging bank into its working
+waiting is therefore included. A waiting apply can start in the ring cycle
+after its APPLY is taken, so only settings written before the APPLY are sure
+to be included. The clk domain copies the staging bank into its working
 registers at one edge, at most 2 ring cycles plus 4 clk cycles after the APPLY
 write when no other transfer is open. Band, windows and lane enables apply to
 points from that edge (section 3.5). The threshold applies from the next tower
@@ -388,14 +401,19 @@ counter read can still be answered with the unchanged snapshot.
 When ``rst_n`` rises the core reloads the last applied settings from the ring
 node (section 7.2) before it accepts any item, so every item is handled with
 the applied settings. When ``rst_n`` has been low for at least 8 ``ring_clk``
-cycles (400 ns), with ``ring_clk`` running and ``ring_rst_n`` high during the
-last 8 ``ring_clk`` cycles of it, the first item is
+cycles (400 ns), with ``ring_clk`` running and ``ring_rst_n`` high from the
+last 8 ``ring_clk`` cycles of it until the ports open, the first item is
 accepted at the 6th rising edge of ``clk`` after ``rst_n`` rises (the first
 edge being the first that meets the input's setup). Items presented at earlier
 edges are ignored. Otherwise the ports open 1 clk cycle after the reload
 completes, at the latest 12 ``ring_clk`` cycles plus 12 ``clk`` cycles after
 the later of the rise of ``rst_n`` and the rise of ``ring_rst_n``, with
-``ring_clk`` running. STATUS.core_ready shows when the ports are open.
+``ring_clk`` running. STATUS.core_ready shows when the ports are open. If
+``ring_rst_n`` is low when ``rst_n`` rises, the ports open only after
+``ring_rst_n`` rises, within the bound above. A ring reset that falls after
+``rst_n`` rises and before the ports open can break the reload. The ports then
+open within the bound above, with the staging bank or with the defaults.
+``clk`` may stop, or start late, while ``rst_n`` is low.
 
 7.2 Reload
 ----------
@@ -416,13 +434,16 @@ no word. The settings registers return to their defaults. An open or waiting
 transfer is abandoned. The clk domain either completes its copy of the staging
 bank exactly or does not make it at all, because the reset does not change the
 staging bank while a copy may be under way. The staging bank is marked empty
-and is loaded with the
-defaults by the next reload, so later reloads give defaults. The core keeps handling items with its working settings.
-For 2 ``ring_clk`` cycles after the release STATUS shows the core not ready
-and counter reads are not answered, until the core-ready synchronizer has
-settled. The minimum length of ``ring_rst_n`` is 4 ``ring_clk`` cycles (200 ns)
-and 8 ``clk`` cycles. The first word taken after release is the one at the 3rd rising
-edge of ``ring_clk`` after ``ring_rst_n`` rises.
+and is loaded with the defaults by the next reload, so later reloads give
+defaults. The core keeps handling items with its working settings. The minimum length of
+``ring_rst_n`` is 4 ``ring_clk`` cycles (200 ns) and 8 ``clk`` cycles.
+
+Words presented at the 1st and 2nd rising edges of ``ring_clk`` after
+``ring_rst_n`` rises are dropped, and ``ring_out_data`` stays 0 until the word
+taken at the 3rd edge leaves. The first 2 words taken after the release (at
+the 3rd and 4th rising edges) see STATUS show the core not ready, and counter
+reads among them are not answered, until the core-ready synchronizer has
+settled.
 
 7.4 Both resets
 ---------------
@@ -460,6 +481,8 @@ Apply during traffic                            Each point sees one setting (sec
                                                 edge lies within the transfer time of section 6.3
 Apply during a core reset                       The apply starts or waits as usual. The core takes the
                                                 staging bank of the last transfer that reaches it
+Apply open when ``rst_n`` falls                 Not abandoned: copied after the release as the reload,
+                                                and an apply waiting behind it follows (section 6.2)
 Apply during a ring reset                       Abandoned. The core takes the staging bank exactly or not
                                                 at all
 Snapshot during traffic                         All counters are copied at one clk edge
@@ -481,8 +504,9 @@ Candidate after the tower's time (D cycles)     Counted as a violation, never co
 
 The block accepts four points and one candidate in every clk cycle, which at
 75 MHz is 300 million points and 75 million candidates per second, and at 100
-MHz 400 million points and 100 million candidates. Towers arrive at most once
-every D cycles (2.34 MHz at D = 32 and 75 MHz, 3.13 MHz at 100 MHz). Latencies
+MHz 400 million points and 100 million candidates. The window is sized for
+one tower every D cycles (2.34 MHz at D = 32 and 75 MHz, 3.13 MHz at 100 MHz).
+A start that comes sooner ends the previous tower (section 4.1). Latencies
 are listed below, counted from the edge that accepts an item to the edge at
 which the receiver samples it.
 

@@ -180,8 +180,8 @@ The lane clears its bucket flops when the event tag of a point differs from
 the last tag it saw. The tag has 8 bits, so a lane that receives no point at
 all for exactly a multiple of 256 events sees an equal tag and keeps the old
 records current. At one event per tower and with points in every event this
-never happens. A source that can leave a lane silent for 256 events must send
-a point of the new event first, which clears the lane.
+never happens. A source that can leave a lane silent that long must send the
+lane a point at least once in every 255 events.
 
 3 Clocks, resets and modes
 ==========================
