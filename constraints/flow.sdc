@@ -16,9 +16,9 @@ if {[info exists ::slower_grade] && $::slower_grade} {
 }
 
 # Layout only: scan_en is left free, so that repair sizes its tree for slew
-# and repairs hold on the paths that it enables. Its setup is timed in no
-# mode, since mode func holds it at 0 and mode shift at 1, so its 5.3 ns
-# budget at 10.0 ns binds no path, and timed here it bound the whole layout
-# (-1.71 ns at global route, run G0).
+# and repairs hold on the paths that it enables. Its setup is cut here, since
+# mode func holds it at 0, so its 5.3 ns budget at 10.0 ns binds no path, and
+# timed here it bound the whole layout (-1.71 ns at global route, run G0).
+# Mode shift times its setup against the 20 ns budget at 40 ns.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# shift.sdc    Scan shift mode, one clock
+# shift.sdc    Scan mode, shift and capture, one clock
 # ==============================================================================
 
 # A copy of this file finds the sibling files from the project's root
@@ -30,8 +30,10 @@ if {$::clock_tree_built} {
 
 # Shift mode: clk clocks the ring node, and both resets bypass their synchronizers
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode: every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case value: the tester changes it between shift (1) and
+# capture (0) on clk, so its change is timed as data against the 20 ns budget
+# of every input below, into each scan flop's enable and each clock gate's
+# test enable. The scan flops' data pins are timed whatever its value.
 
 source [file join $constraints_dir common.sdc]
 

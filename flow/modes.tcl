@@ -2,9 +2,9 @@
 # modes.tcl    Constraints of both modes behind the clock tree
 # ==============================================================================
 
-# Mode func comes from the layout SDC, with scan_en free, and mode shift from
-# its own file. Shift has its own hold paths: the ring node clocked from clk,
-# and the resets that bypass their synchronizers.
+# Mode func comes from the layout SDC, and mode shift from its own file, both
+# with scan_en free. Shift has its own hold paths: the ring node clocked from
+# clk, and the resets that bypass their synchronizers.
 proc read_modes {} {
   set ::clock_tree_built 1
 

@@ -30,7 +30,7 @@ if {$::env(VIEW_STEP) eq "abstract"} {
 
   # Mode func is the layout's at 10.0 ns, with scan_en free but for its
   # setup, so the timing models hold the scan paths' hold at the core clock
-  # too. Mode shift holds scan_en at 1, so no model has a setup arc on it.
+  # too. Mode shift leaves scan_en free, so its model has the setup arc.
   # The 75 MHz grade's copy differs only in the period and the crossing bound.
   set_mode shift
   write_sdc -no_timestamp [file join $out ${name}_shift.sdc]
