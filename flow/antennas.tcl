@@ -4,9 +4,12 @@
 
 source [file join [file dirname [info script]] modes.tcl]
 
-# Repair at this stage may have buffered the static nets again.
+# Repair at this stage may have buffered the static nets again, and may have
+# folded a port's buffer into logic.
 global_route -start_incremental
 source [file join [file dirname [info script]] static_nets.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+keep_port_buffers
 detailed_placement
 global_route -end_incremental
 

@@ -175,6 +175,11 @@ export STATIC_PORTS     = scan_mode
 export STATIC_NET_SPAN  = 150
 export STATIC_NET_DRIVE = 8
 
+# The buffer that a switching port gets where repair has folded its own into
+# logic (flow/port_buffers.tcl), of the drive that the SDC gives the chip's
+# drivers
+export PORT_BUFFER      = sky130_fd_sc_hd__buf_4
+
 # Repair estimates wires with the kit's typical values, and sign-off extracts
 # the fast corner with minimum RC, so hold keeps 0.1 ns in hand.
 export SETUP_SLACK_MARGIN = 0.1

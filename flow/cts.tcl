@@ -47,6 +47,8 @@ estimate_parasitics -placement
 
 repair_timing_helper
 source [file join [file dirname [info script]] static_nets.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+keep_port_buffers
 detailed_placement
 check_placement -verbose
 

@@ -108,6 +108,8 @@ if {$setup_miss} {
 if {$hold_miss} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
+source [file join [file dirname [info script]] port_buffers.tcl]
+keep_port_buffers
 
 # A cell that took a wider master must be free to move.
 foreach inst [$block getInsts] {

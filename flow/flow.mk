@@ -170,11 +170,12 @@ define stage_from_def
 endef
 
 STAGE_FILES    = flow/stage_db.tcl flow/stage_setup.tcl flow/padding.tcl flow/modes.tcl \
-                 flow/cells.tcl flow/static_nets.tcl $(wildcard constraints/*.sdc) \
+                 flow/cells.tcl flow/static_nets.tcl flow/port_buffers.tcl $(wildcard constraints/*.sdc) \
                  $(LAYOUT_CELL_FILES) $(LAYOUT_TOOL_TCL)
 STAGE_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER \
                  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-                 MATCH_CELL_FOOTPRINT NUM_CORES STATIC_PORTS STATIC_NET_SPAN STATIC_NET_DRIVE
+                 MATCH_CELL_FOOTPRINT NUM_CORES STATIC_PORTS STATIC_NET_SPAN STATIC_NET_DRIVE \
+                 PORT_BUFFER
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -55,7 +55,7 @@ MASTER_KINDS = [
 ]
 
 NAME_KINDS = [
-    (r"(input|output)\d+", "port buffers"),
+    (r"(input|output)\d+|port_buffer_\w+", "port buffers"),
     (r"scan_in_buffer_\d+|scan_enable_\d+(_\d+){0,2}", "scan enable and stitch"),
     (r"clkbuf_\w+|clkload\d+|clock_\w+", "clock tree"),
     (r"channel_buffer\d*", "SRAM channel buffers"),
