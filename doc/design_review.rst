@@ -301,8 +301,8 @@ ID     Severity  Finding                                      Resolution        
 =====  ========  ===========================================  ==============================================  ==========================================
 H1     serious   With ``scan_en`` held at 0 in every mode of  The layout constraints leave ``scan_en`` free   Run G2: the ECO stage finds no miss, and
                  the layout, repair replaced the scan-enable  and cut only its setup, which the shift scenes  sign-off's electrical group passes at both
-                 tree's buffers with weak cells (3.34 ns of   time                                            grades
-                 slew at ss), and the ECO stage stopped on
+                 tree's buffers with weak cells (3.34 ns of   time                                            grades; sign-off's setup of mode shift
+                 slew at ss), and the ECO stage stopped on                                                    times ``scan_en`` from run S8
                  175 pins over their limits
 H2     minor     Each of the eight input gates still drives   Not changed: the input gates meet setup at      Setup at ss at 10.0 ns, run G3 and the
                  two clock cells, so it sees the clock about  10.0 ns, with the least margin of the block,    release run (class "window input gates")
@@ -310,8 +310,8 @@ H2     minor     Each of the eight input gates still drives   Not changed: the i
                  missed setup by up to 55 ps before the ECO   specification (section 6.3)
                  stage in run G1
 H3     minor     The timing views were written from a mode    The views' functional mode leaves ``scan_en``   The views' read-back; integration notes
-                 that held ``scan_en`` at 0, so they lost     free again. Its setup is cut there as in the
-                 every arc of ``scan_en``                     layout, and the shift constraints time it
+                 that held ``scan_en`` at 0, so they lost     free again. Its setup is cut there as in the    (the models of mode shift hold its setup
+                 every arc of ``scan_en``                     layout, and the shift constraints time it       from run S8)
 H4     serious   Neither ``make signoff`` nor CI ran the      ``make signoff`` runs both configurations, and  make signoff; CI
                  100 MHz configuration, so a 10.0 ns miss     CI runs the design and bench groups of the
                  passed the 75 MHz run                        100 MHz one

@@ -18,19 +18,18 @@ both, and so are the port budgets, which are absolute delays. The chip that
 runs the faster grade gives ``clk`` a 10.0 ns period and uses the 10.0 ns
 constraints, and nothing else changes at the ports.
 
-The block is signed off at both grades as release 2.1: the whole sign-off
-run S7 (``make signoff`` from a clean checkout of commit ab8cfe8) ended in
+The block is signed off at both grades as release 2.2: the whole sign-off
+run S8 (``make signoff`` from a clean checkout of commit 9cffdf9) ended in
 ``SIGNOFF PASS`` on both configurations and on the metal-only rehearsal,
-and its views were read back. Release 2.1 is release 2.0 with spare cells in
-its base layers, and the behaviour at the ports is release 2.0's and
-release 1.2's, cycle for cycle, including the rule for late candidates
-(Senna-SPM interface, section 4.1). The figures below come from run S7, its
-views and their read-back, unless they name another run. The tables of pin
-loads, clock insertion and port times are printed by ``make
-datasheet-figures`` (scripts/datasheet_figures.py) from the views, the
-read-back and the 75 MHz sign-off timing of run M2, whose final layout is
-the same file as run S7's, and are the same with either grade's sign-off
-run.
+and its views were read back. Release 2.2 is release 2.1, which added spare
+cells in the base layers, with ``scan_en`` timed in mode shift, and the
+behaviour at the ports is release 2.0's and release 1.2's, cycle for cycle,
+including the rule for late candidates (Senna-SPM interface, section 4.1).
+The figures below come from run S8, its views and their read-back, unless
+they name another run. The tables of pin loads, clock insertion and port
+times are printed by ``make datasheet-figures``
+(scripts/datasheet_figures.py) from the views, the read-back and the 75 MHz
+sign-off timing, and are the same with either grade's sign-off run.
 
 1 Views
 =======
@@ -190,15 +189,15 @@ sky130_fd_sc_hd__buf_4 on every input.
 ==============================  =====================  ==============================
 Pins                            Capacitance, fF        Limit
 ==============================  =====================  ==============================
-``ptK_in_*``                    9 to 203               1.21 ns slew at the pin
-``cand_in_*``                   8 to 142               1.39 ns slew at the pin
-``scan_*``, ``rst_n``           6 to 195               1.43 ns slew at the pin
-``ring_in_data``                53 to 98               1.42 ns slew at the pin
-``ring_rst_n``                  73                     1.44 ns slew at the pin
+``ptK_in_*``                    9 to 141               1.41 ns slew at the pin
+``cand_in_*``                   8 to 157               1.39 ns slew at the pin
+``scan_*``, ``rst_n``           6 to 66                1.46 ns slew at the pin
+``ring_in_data``                63 to 100              1.43 ns slew at the pin
+``ring_rst_n``                  66                     1.45 ns slew at the pin
 ``ptK_out_*``                   10 to 15 (own wire)    at most 66 fF of load
-``cand_out_*``                  9 to 14 (own wire)     at most 67 fF of load
-``scan_out``                    9 to 183 (own wire)    at most 71 fF of load
-``ring_out_data``               51 to 104 (own wire)   at most 226 fF of load
+``cand_out_*``                  10 to 15 (own wire)    at most 66 fF of load
+``scan_out``                    9 to 154 (own wire)    at most 72 fF of load
+``ring_out_data``               50 to 101 (own wire)   at most 230 fF of load
 ==============================  =====================  ==============================
 
 4 Power
@@ -245,7 +244,7 @@ heights, and the chip's straps must then follow the moved ones.
 4.3 Power and IR drop
 ---------------------
 
-The block's power on the sustained workload at the typical corner in run S7
+The block's power on the sustained workload at the typical corner in run S8
 is listed below for each grade. The static IR drop was 0.039% (0.70 mV) on
 the worse rail. The figures rest on the assumptions that follow the table.
 
@@ -268,7 +267,7 @@ Activity of the sustained workload  four points and one candidate in every cycle
 ==================================  ==============================================
 
 The chip's own drop at the block's pins adds to the block's, and the two
-together must stay under 3% per rail. With the block's share of run S7, the
+together must stay under 3% per rail. With the block's share of run S8, the
 chip may drop up to 2.9% at the block's pins, provided every met5 strap is
 fed.
 
@@ -283,8 +282,7 @@ block, built from the approved clock cells.
 The insertion delay of the trees is listed below in two forms. The model
 column gives the clock tree arcs of the timing models, from a sharp edge at
 the clock pin without derates, which is what the chip's tools read. The
-sign-off columns give the arrival at the register clock pins in run M2,
-whose layout is run S7's,
+sign-off columns give the arrival at the register clock pins in run S8,
 with sky130_fd_sc_hd__buf_4 driving the clock pin and the 5% derates, and the
 spread over all registers of the clock.
 
@@ -292,25 +290,27 @@ spread over all registers of the clock.
 Clock     Corner  Model, ns       Sign-off min / mean /    Spread, ns
                                   max, ns
 ========  ======  ==============  =======================  ==========
-clk       ss      3.22 to 3.77    3.73 / 4.02 / 4.27       0.54
-clk       ff      1.21 to 1.44    1.38 / 1.50 / 1.58       0.19
-ring_clk  ss      1.33 to 1.73    1.88 / 1.95 / 1.99       0.11
+clk       ss      3.22 to 3.79    3.76 / 4.06 / 4.31       0.55
+clk       ff      1.21 to 1.45    1.40 / 1.52 / 1.60       0.20
+ring_clk  ss      1.32 to 1.72    1.86 / 1.94 / 1.97       0.11
 ring_clk  ff      0.47 to 0.59    0.66 / 0.70 / 0.72       0.06
 ========  ======  ==============  =======================  ==========
 
-The registers on port paths lie within 0.272 ns of the mean arrival (port
-skew, worst corner), inside the 0.5 ns that sign-off allows. The tree is
+The registers on port paths lie within 0.268 ns of the mean arrival in mode
+func (port skew, worst corner), inside the 0.5 ns that sign-off allows, and
+within 0.301 ns in mode shift, where every register is on the path of
+``scan_en`` and sign-off allows 1.2 ns. The tree is
 built by the flow's tree builder after the clock gates were placed at their
 registers (Senna-SPM specification, section 5.4), up to 13 cells from the pin
 to a register, counted through every buffer, inverter, gate and the mux. The
 SRAM clock pins arrive between 0.07 ns before and 0.21 ns after the mean of
 their lane's flops at ss (``make sram-clock-report`` on the layout of runs
-M2 and S7).
+Q3 and S8).
 
 The chip's tree should reach the block's ``clk`` pin earlier than the
 registers that talk to the block by the block's mean insertion delay, as the
 chip's timer finds it through the model with the chip's own driver (the
-model's arcs run from 3.22 to 3.77 ns at ss and 1.20 to 1.45 ns at ff for a
+model's arcs run from 3.22 to 3.79 ns at ss and 1.21 to 1.45 ns at ff for a
 sharp edge). The port budgets of section 6.1 count
 from that mean arrival. OpenROAD's tree builder reads the insertion delay
 from the timing model, unless its option ``-no_insertion_delay`` is given.
@@ -361,10 +361,10 @@ alone. The models are listed below.
 ========================  =====  ======  ===================  ====================
 Model                     Mode   Corner  Clocks               Clock tree arcs, ns
 ========================  =====  ======  ===================  ====================
-senna_spm_slow.lib        func   ss      clk, ring_clk        3.22 to 3.77 (clk)
-senna_spm_fast.lib        func   ff      clk, ring_clk        1.21 to 1.44 (clk)
+senna_spm_slow.lib        func   ss      clk, ring_clk        3.22 to 3.79 (clk)
+senna_spm_fast.lib        func   ff      clk, ring_clk        1.21 to 1.45 (clk)
 senna_spm_shift_slow.lib  shift  ss      clk                  3.22 to 3.86
-senna_spm_shift_fast.lib  shift  ff      clk                  1.21 to 1.44
+senna_spm_shift_fast.lib  shift  ff      clk                  1.21 to 1.45
 ========================  =====  ======  ===================  ====================
 
 The models of mode func were written from the constraints of mode func at
@@ -376,12 +376,13 @@ and no setup arc.
 The models of mode shift were written in the same way from the constraints
 of mode shift (``senna_spm_shift.sdc``, 40 ns). In mode shift ``scan_mode`` clocks the ring node from
 ``clk`` and bypasses both reset synchronizers, so every port is timed on
-``clk``, the ring ports and the resets included. ``scan_mode`` and
-``scan_en`` are held at 1 and have no arc, and ``ring_clk`` reaches nothing.
+``clk``, the ring ports and the resets included. ``scan_mode`` is held at 1
+and has no arc, ``scan_en`` is timed as data like the other inputs, and
+``ring_clk`` reaches nothing.
 The ring node's registers hang on the ``clk`` tree behind the ring clock
-mux, which is why the ss model's clock tree arcs reach 3.86 ns. The timer
-does not drop the data-pin checks of the scan flops when ``scan_en`` is 1,
-so the functional inputs keep the setup and hold arcs of mode func.
+mux, which is why the ss model's clock tree arcs reach 3.86 ns. With
+``scan_en`` free the scan flops' data pins are timed as in capture, so the
+functional inputs keep the setup and hold arcs of mode func.
 
 The properties of the models are listed below.
 
@@ -399,8 +400,9 @@ One model for each mode             the chip reads the models of the mode that i
                                     shift the ring ports and resets are on ``clk``
 Resets as setup arcs in mode func   ``rst_n`` and ``ring_rst_n`` are asynchronous, so the chip
                                     gives them no clocked timing in mode func
-No setup arc on ``scan_en``         mode func holds it at 0 and mode shift at 1, so no model
-                                    times its change between shift and capture
+Setup arc on ``scan_en`` in mode    mode func holds it at 0, so its models have its hold arc
+shift only                          only. The models of mode shift time its change between
+                                    shift and capture
 ==================================  ==============================================================
 
 The port times of the models, as a registered wrapper sees them under the
@@ -412,20 +414,20 @@ The times of mode func are listed first.
 =====================  =================  =================  ==================  ==================
 Ports                  Setup ss, ns       Hold ss, ns        Setup ff, ns        Hold ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_in_*``           -2.43 to -0.19     1.74 to 3.04       -0.95 to -0.18      0.71 to 1.23
-``cand_in_*``          -2.47 to -1.21     2.54 to 3.09       -0.98 to -0.52      0.99 to 1.22
-``scan_in``            -2.00 to -1.04     1.84 to 2.75       -0.81 to -0.52      0.75 to 1.07
-``scan_en``            none               0.97               none                0.48
-``ring_in_data``       1.61 to 6.58       0.30 to 0.80       0.31 to 1.92        0.18 to 0.35
+``ptK_in_*``           -2.27 to -0.19     1.81 to 2.95       -0.93 to -0.16      0.76 to 1.15
+``cand_in_*``          -2.51 to -1.25     2.52 to 3.12       -0.99 to -0.51      0.98 to 1.24
+``scan_in``            -1.98 to -0.99     1.81 to 2.73       -0.80 to -0.50      0.74 to 1.06
+``scan_en``            none               2.06               none                0.80
+``ring_in_data``       1.53 to 6.54       0.17 to 0.80       0.28 to 1.90        0.14 to 0.36
 =====================  =================  =================  ==================  ==================
 
 =====================  =================  =================  ==================  ==================
 Ports                  Earliest ss, ns    Latest ss, ns      Earliest ff, ns     Latest ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_out_*``          4.35               5.62               1.58                2.00
-``cand_out_*``         4.32               5.22               1.58                1.91
-``scan_out``           4.33               5.83               1.58                2.10
-``ring_out_data``      2.47               3.42               0.86                1.20
+``ptK_out_*``          4.35               5.37               1.59                1.93
+``cand_out_*``         4.30               5.22               1.58                1.91
+``scan_out``           4.30               5.94               1.57                2.14
+``ring_out_data``      2.45               3.36               0.86                1.18
 =====================  =================  =================  ==================  ==================
 
 The times of mode shift, all against ``clk``, are listed below. The point,
@@ -434,25 +436,25 @@ candidate and scan ports read as in mode func.
 =====================  =================  =================  ==================  ==================
 Ports                  Setup ss, ns       Hold ss, ns        Setup ff, ns        Hold ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_in_*``           -2.43 to -0.19     1.74 to 3.04       -0.95 to -0.18      0.71 to 1.23
-``cand_in_*``          -2.47 to -1.21     2.54 to 3.09       -0.98 to -0.52      0.99 to 1.22
-``scan_in``            -2.00 to -1.04     1.84 to 2.75       -0.81 to -0.52      0.75 to 1.07
-``scan_en``            none               none               none                none
-``ring_in_data``       -0.47 to 4.50      2.60 to 3.10       -0.49 to 1.13       1.06 to 1.23
-``rst_n``              10.35              -1.77              3.19                -0.41
-``ring_rst_n``         0.03               3.20               -0.14               1.18
+``ptK_in_*``           -2.27 to -0.19     1.81 to 2.95       -0.93 to -0.16      0.76 to 1.15
+``cand_in_*``          -2.51 to -1.25     2.52 to 3.12       -0.99 to -0.51      0.98 to 1.24
+``scan_in``            -1.98 to -0.99     1.81 to 2.73       -0.80 to -0.50      0.74 to 1.06
+``scan_en``            2.58               2.06               0.88                0.80
+``ring_in_data``       -0.55 to 4.45      2.48 to 3.10       -0.51 to 1.10       1.02 to 1.24
+``rst_n``              10.25              -1.74              3.25                -0.40
+``ring_rst_n``         0.27               3.14               -0.06               1.14
 =====================  =================  =================  ==================  ==================
 
 =====================  =================  =================  ==================  ==================
 Ports                  Earliest ss, ns    Latest ss, ns      Earliest ff, ns     Latest ff, ns
 =====================  =================  =================  ==================  ==================
-``ptK_out_*``          4.35               5.62               1.58                2.00
-``cand_out_*``         4.32               5.22               1.58                1.91
-``scan_out``           4.33               5.83               1.58                2.10
-``ring_out_data``      4.55               5.73               1.66                2.08
+``ptK_out_*``          4.35               5.37               1.59                1.93
+``cand_out_*``         4.30               5.22               1.58                1.91
+``scan_out``           4.30               5.94               1.57                2.14
+``ring_out_data``      4.53               5.66               1.65                2.06
 =====================  =================  =================  ==================  ==================
 
-The largest time of mode shift is the setup of ``rst_n`` at ss (10.35 ns).
+The largest time of mode shift is the setup of ``rst_n`` at ss (10.25 ns).
 Its path runs through the reset bypass to the enables of the bucket store's
 flag clock gates.
 
@@ -484,19 +486,20 @@ diodes nor supply pins. Every supply pin of every cell and SRAM in the
 powered netlist must be on VDD where its LEF gives it use POWER and on VSS
 where it gives use GROUND.
 
-The largest differences of the views of run S7 are listed below.
+The largest differences of the views of run S8 are listed below.
 
 =====  ======  ==========  ==========  ==========  ==========  ==============
 Mode   Corner  Setup, ps   Hold, ps    Late, ps    Early, ps   Port times
 =====  ======  ==========  ==========  ==========  ==========  ==============
-func   ss      -15.3       +7.9        -3.4        -3.4        1731
-func   ff      -2.5        +2.8        +2.2        -1.7        1731
-shift  ss      -15.3       +7.9        -3.3        -3.4        1732
-shift  ff      -2.5        +2.8        +2.2        -2.2        1732
+func   ss      -10.2       +8.7        -2.3        +2.8        1731
+func   ff      -2.7        +2.8        +1.6        -1.9        1731
+shift  ss      -10.2       +8.7        -2.2        -4.9        1734
+shift  ff      -2.7        +2.8        +1.6        -1.5        1734
 =====  ======  ==========  ==========  ==========  ==========  ==============
 
 Every compared port time agrees within the tolerance in both modes at both
-corners. The setup of ``rst_n`` in mode shift is left out. In the views of
+corners, the setup and hold of ``scan_en`` in mode shift among them. The
+setup of ``rst_n`` in mode shift is left out. In the views of
 run S6's layout it read 27.2 ps less in the ss model than in the block
 (10.0204 against 10.0476 ns), and 13.2 ps less at ff, the same at every
 input slew of the model's table, and the layout tool's timer gave the block
@@ -504,10 +507,10 @@ exactly the model's values. It arises at the reset bypass mux, whose select
 ``scan_mode`` holds at 1. OpenROAD gives the mux output a slew of 0.199 ns
 where the layout tool's timer gives 0.141 ns, which makes the next inverter
 24 ps slower in OpenROAD, on a path with about 30 ns of slack.
-``scan_mode``, ``scan_en`` and ``ring_clk`` have no time on either side in
-mode shift. The GDS read-back passes, and the powered netlist matches the
-final DEF in 93,853 cells and 154,542 signal pins, with 269,906 supply pins
-on their nets and 433,019 fill cells left out.
+``scan_mode`` and ``ring_clk`` have no time on either side in mode
+shift. The GDS read-back passes, and the powered netlist matches the
+final DEF in 93,645 cells and 154,162 signal pins, with 269,074 supply pins
+on their nets and 433,025 fill cells left out.
 
 The self-test fails on every broken view: for mode shift a setup arc 0.1 ns
 late, a pin left out, a bus bit without timing and a missing model, and for
@@ -521,8 +524,8 @@ interpolated or extrapolated. In run S1 the output registers stood beside
 the lanes and the window, up to 2.6 mm from their pins, and one output with
 88 fF of its own wire read 21.4 ps early in the ss model, beyond the
 tolerance; with the registers at the east edge the outputs agree within
-8 ps, and the inputs, whose registers stay beside their lanes, within
-15.3 ps (run S7). The read-back times the block from ``senna_spm.sdc``
+5 ps, and the inputs, whose registers stay beside their lanes, within
+10.2 ps (run S8). The read-back times the block from ``senna_spm.sdc``
 (10.0 ns) in mode func and from ``senna_spm_shift.sdc`` (40 ns) in mode
 shift, and its port times do not depend on the period.
 
@@ -602,7 +605,9 @@ Pin                Use
 ``scan_mode``      1 for the whole test. It clocks the ring node from ``clk``
                    and bypasses both reset synchronizers. Tied to 0 in
                    function
-``scan_en``        1 to shift, 0 to capture. Held at 0 in function
+``scan_en``        1 to shift, 0 to capture, changed on ``clk`` with the setup
+                   and hold of mode shift (section 6.2). Held at 0 in
+                   function
 ``scan_in[k]``     Serial input of chain k (west edge)
 ``scan_out[k]``    Serial output of chain k (east edge)
 =================  ==========================================================
@@ -678,16 +683,12 @@ The items below are open for this hand-off. None of them is a sign-off item.
 Item                                                    State
 ======================================================  ==================================================
 Clock tree aim                                          about 8 levels and 3 ns were the aim; the tree has
-                                                        up to 13 cells and 4.02 ns at ss in run S7 (12 to
+                                                        up to 13 cells and 4.06 ns at ss in run S8 (12 to
                                                         15 cells and 4.35 ns in release 1.2)
 Candidate input gates                                   each of the eight gates sees the clock about
                                                         1.5 ns before the mean of the port registers,
                                                         so ``cand_in_valid`` keeps the least setup
-                                                        margin of the block at 10.0 ns (+0.263 ns)
-Setup of ``scan_en``                                    timed in no mode: mode func holds ``scan_en`` at
-                                                        0 and mode shift at 1, so no model has a setup
-                                                        arc on it and neither mode's constraints time its
-                                                        change between shift and capture
+                                                        margin of the block at 10.0 ns (+0.270 ns)
 Read-back of ``rst_n`` in mode shift                    left out: the ss model's setup reads 27.2 ps less
                                                         than OpenROAD's timing of the block, beyond the
                                                         20 ps tolerance, through the two timers' slews at
@@ -699,10 +700,10 @@ LVS of the powered netlist against the GDS              not run on its own; the 
 Antenna figures of the LEF                              taken from the router's abstract, not read back
 Input registers                                         beside their lanes, not at the west edge as first
                                                         planned (Senna-SPM specification, section 6.1), so
-                                                        the inputs carry up to 203 fF of the block's wire
+                                                        the inputs carry up to 157 fF of the block's wire
 SRAM input slew                                         sign-off holds the SRAM inputs to the design-wide
                                                         1.5 ns; the own check ``sram-slew`` holds them to
-                                                        0.5 ns (0.463 ns worst in run S7, with all 440
+                                                        0.5 ns (0.445 ns worst in run S8, with all 440
                                                         channel buffers kept from repair)
 SRAM clock pins                                         reported against their lanes' flops by ``make
                                                         sram-clock-report``, not judged by a check

@@ -8,7 +8,7 @@ its ports and registers. It is complete enough to build a reference model and
 a testbench from. The internal structure is described in the Senna-SPM
 specification.
 
-Revision 2.1.1 (2026-12-27) of release 2.1 corrects the STATUS timing after a
+Revision of release 2.2 (2026-12-27): corrects the STATUS timing after a
 ring reset and states outcomes that earlier revisions left open, in sections
 4.1, 5, 6.1 to 6.3, 7.1, 7.3, 8 and 9. The behaviour at the ports is
 unchanged.

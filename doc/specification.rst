@@ -243,8 +243,11 @@ six ``clk`` cycles) before the ring side starts a new transfer.
 3.4 Modes
 ---------
 
-Mode func holds ``scan_mode`` and ``scan_en`` at 0. Mode shift holds both at
-1, with every clock gate open through its test enable. Full scan is stitched
+Mode func holds ``scan_mode`` and ``scan_en`` at 0. Mode shift holds
+``scan_mode`` at 1 and leaves ``scan_en`` free: at 1 the flops shift, with
+every clock gate open through its test enable, at 0 they capture, and its
+change between the two is timed as data against the mode's 20 ns input
+budget. Full scan is stitched
 into eight chains from ``scan_in`` on the west edge to ``scan_out`` on the east
 edge, ordered by location, with lengths within 10% of each other. Flops are
 swapped for scan flops after the floorplan and stitched after the first global
@@ -548,16 +551,16 @@ the reach is 150 um and a group may step over up to 12 um of flops.
 The script writes the plan of every spare cell and its site, which ``make
 check-spares`` compares with the layout behind the tree and the final
 layout. The spare count and area and the distance from each register to the
-nearest whole group are listed below, from run M2 and the release run S7,
-whose layouts are the same file.
+nearest whole group are listed below, from the release runs S7 and S8,
+which give the same figures.
 
 =================================================  ================
-Item                                               Runs M2 and S7
+Item                                               Runs S7 and S8
 =================================================  ================
 Groups, spare cells                                144, 2,160
 Spare cell area                                    17,837 um2
 Share of the standard-cell area (fill and taps     3.38% behind the
-aside)                                             tree, 3.2% final
+aside)                                             tree, 3.33% final
 Register to nearest group, median                  87.0 um
 Register to nearest group, 99th percentile         133.8 um
 Register to nearest group, worst                   145.6 um
@@ -712,9 +715,9 @@ Window output data      The one-hot read of 32 slots     None. A read of the lea
 (``out_data``) and      and the counters' increment      one cycle ahead (run G2) cost
 counter banks           met 10.0 ns once synthesis ran   128 flops and 0.9 mW at 75 MHz,
 (``bank_count``)        at that period.                  which broke the 47.0 mW goal.
-Layout constraints      With ``scan_en`` free, its       Its setup is left to the flow's
-                        5.3 ns budget into every scan    shift scenes (section 3.4).
-                        flop bound setup (-1.71 ns at
+Layout constraints      With ``scan_en`` free, its       Its setup is cut in mode func
+                        5.3 ns budget into every scan    and timed in mode shift
+                        flop bound setup (-1.71 ns at    (section 3.4).
                         global route, run G0).
 ======================  ===============================  =================================
 

@@ -143,6 +143,18 @@ V1     2b7ffa7   rehearsal on M2,     +0.263    0      +0.081    0           cle
 S7     ab8cfe8   routed, sign-off     +0.263    0      +0.081    0           clean  535,652      runs/signoff_s7.rst
                  of both grades and
                  the rehearsal
+Q1     8b5661b   S7's layout, sign-   +3.596    0      +0.081    0           n/a    535,652      runs/scan_en_timing.rst
+                 off groups with the
+                 new shift SDC
+Q2     8b5661b   finished, sign-off   +3.602    0      +0.081    0           n/a    not taken    runs/scan_en_timing.rst
+                 groups (FAIL:
+                 electrical)
+Q3     9cffdf9   routed, sign-off at  +3.603    0      +0.081    0           clean  535,336      runs/scan_en_timing.rst
+                 75 MHz (FAIL:
+                 record)
+S8     9cffdf9   routed, sign-off     +0.270    0      +0.081    0           clean  535,336      runs/signoff_s8.rst
+                 of both grades and
+                 the rehearsal
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of
@@ -184,3 +196,9 @@ worst at 10.0 ns but for M1's, which is at 13.333 ns, and V0 and V1 are the
 trial sign-off runs of the metal-only rehearsal on M0's and M2's layouts
 (runs/rehearsal.rst). Run S7 is release 2.1's make signoff from a clean
 checkout, whose setup is the worst at 10.0 ns.
+
+Runs Q1 to Q3 time ``scan_en`` in mode shift (runs/scan_en_timing.rst), at
+13.333 ns: Q1 reads release 2.1's layout with the new constraints, and Q2
+and Q3 build new layouts, Q3 with the port buffers kept. Run S8 is release
+2.2's make signoff from a clean checkout, whose setup is the worst at
+10.0 ns.

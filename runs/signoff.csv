@@ -5,40 +5,40 @@ senna_spm,bench_point_latency_cycles,7
 senna_spm,bench_point_rate_mps,300
 senna_spm,bench_window_depth,32
 senna_spm,candidate_latency_over_depth,5
-senna_spm,cell_area_um2,535652
-senna_spm,cell_power_mw,46.2951
+senna_spm,cell_area_um2,535336
+senna_spm,cell_power_mw,46.3004
 senna_spm,core_area_um2,6.52106e+06
 senna_spm,die_area_um2,7.00454e+06
 senna_spm,excepted_endpoints,310
-senna_spm,exceptions,11
-senna_spm,hold_slack_ns,0.081404
+senna_spm,exceptions,10
+senna_spm,hold_slack_ns,0.081161
 senna_spm,max_delays_ns,13.333
 senna_spm,period_ns,13.333
-senna_spm,power_mw,110.504
-senna_spm,setup_slack_ns,3.59642
+senna_spm,power_mw,110.499
+senna_spm,setup_slack_ns,3.60324
 senna_spm,synth_cells,29321
-senna_spm,timed_endpoints,52715
-senna_spm,wire_length_um,3.98335e+06
+senna_spm,timed_endpoints,64061
+senna_spm,wire_length_um,3.98475e+06
 senna_spm-100,bench_candidate_latency_cycles,37
 senna_spm-100,bench_candidate_rate_mps,100
 senna_spm-100,bench_point_latency_cycles,7
 senna_spm-100,bench_point_rate_mps,400
 senna_spm-100,bench_window_depth,32
 senna_spm-100,candidate_latency_over_depth,5
-senna_spm-100,cell_area_um2,535652
-senna_spm-100,cell_power_mw,59.6071
+senna_spm-100,cell_area_um2,535336
+senna_spm-100,cell_power_mw,59.6171
 senna_spm-100,core_area_um2,6.52106e+06
 senna_spm-100,die_area_um2,7.00454e+06
 senna_spm-100,excepted_endpoints,310
-senna_spm-100,exceptions,11
-senna_spm-100,hold_slack_ns,0.081404
+senna_spm-100,exceptions,10
+senna_spm-100,hold_slack_ns,0.081161
 senna_spm-100,max_delays_ns,10
 senna_spm-100,period_ns,10
-senna_spm-100,power_mw,123.835
-senna_spm-100,setup_slack_ns,0.263418
+senna_spm-100,power_mw,123.831
+senna_spm-100,setup_slack_ns,0.270242
 senna_spm-100,synth_cells,29321
-senna_spm-100,timed_endpoints,52715
-senna_spm-100,wire_length_um,3.98335e+06
+senna_spm-100,timed_endpoints,64061
+senna_spm-100,wire_length_um,3.98475e+06
 senna_spm-eco,bench_candidate_latency_cycles,37
 senna_spm-eco,bench_candidate_rate_mps,75
 senna_spm-eco,bench_point_latency_cycles,7

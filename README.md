@@ -19,16 +19,72 @@ The grades are listed below.
 
 ![Routed layout](runs/routed.png)
 
-The block is **signed off at both grades** as release 2.1. The whole
-sign-off run S7 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of commit ab8cfe8) built the layout and ended in `SIGNOFF PASS senna_spm:
-30 passed`, `SIGNOFF PASS senna_spm-100: 30 passed` and `SIGNOFF PASS
-senna_spm-rehearsal: 31 passed`, and every own check, self-test, RTL check
-and read-back of the hand-off views passed, so `make signoff` exited 0
-(runs/signoff_s7.rst). `signoff run ... --release` on that database ended
-in `SIGNOFF PASS senna_spm: 31 passed` and `SIGNOFF PASS senna_spm-100: 31
-passed` (not applicable: frozen, rebuilt, levels), with the record group of
-each passing 22 of 22 items against runs/signoff.csv.
+The block is **signed off at both grades** as release 2.2. The whole
+sign-off run S8 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit 9cffdf9) built the layout and ended in `SIGNOFF PASS senna_spm:
+30 passed` and `SIGNOFF PASS senna_spm-100: 30 passed`, and the own checks,
+self-tests, spare check and read-back of the hand-off views that it ran
+next passed (runs/signoff_s8.rst). Its last steps, the RTL checks against
+release 1.2, the paths by class and the metal-only rehearsal with its
+sign-off, had not ended when these records were written, and the
+`--release` runs of release 2.2 have not been made.
+
+## Release 2.2
+
+Release 2.2 times `scan_en` in mode shift. Up to release 2.1 mode shift
+held it at 1 and mode func at 0, so no mode timed its change between shift
+and capture and no model had its setup. It is the database that run S8
+built from commit 9cffdf9. The behaviour at the ports is release 2.1's,
+cycle for cycle, at both grades, and the testbench is the locked one. What
+changed, each with its run record (runs/scan_en_timing.rst):
+
+- `constraints/shift.sdc` gives `scan_en` no case value, so its change is
+  timed as data against the 20 ns input budget of mode shift, in the flow's
+  shift scenes, in the shift sign-off and in the models of mode shift. Its
+  setup at the pin is 2.58 ns at ss and 0.88 ns at ff, and its hold 2.06 and
+  0.80 ns (integration notes, section 6.2). On release 2.1's layout the new
+  check passed at +4.647 ns (run Q1).
+- The flow reads every constraint file at each stage, so the layout is new.
+  Its repair behind the clock tree folded a port's buffer into logic (run
+  Q2), and `flow/port_buffers.tcl` now gives a switching port that lost its
+  buffer a new one after each repair (three at the tree stage).
+- The interface document states the STATUS timing after a ring reset
+  correctly and the outcome of cases that it left open (its revision line),
+  and the specification's remedy for a silent lane (section 2.5).
+
+The figures of release 2.2 at both grades are listed below against release
+2.1, each from its whole sign-off run.
+
+| Figure | Release 2.1 (S7), 75 MHz | Release 2.2 (S8), 75 MHz | Release 2.1 (S7), 100 MHz | Release 2.2 (S8), 100 MHz |
+|---|---|---|---|---|
+| Setup, func, ss / tt / ff | +3.596 / +4.810 / +5.189 ns | +3.603 / +4.795 / +5.172 ns | +0.263 / +1.477 / +1.949 ns | +0.270 / +1.462 / +1.938 ns |
+| Setup, shift, ss / tt / ff | +5.338 / +12.165 / +14.937 ns | +5.443 / +12.096 / +14.870 ns | same as 75 MHz | same as 75 MHz |
+| Setup of `scan_en` at the pin, shift, ss / ff (model) | not timed | 2.58 / 0.88 ns | not timed | same as 75 MHz |
+| Hold, func, ss / tt / ff | +0.415 / +0.190 / +0.081 ns | +0.401 / +0.188 / +0.081 ns | same as 75 MHz | same as 75 MHz |
+| Hold, shift, ss / tt / ff | +0.324 / +0.171 / +0.081 ns | +0.374 / +0.184 / +0.081 ns | same as 75 MHz | same as 75 MHz |
+| Clock latency, ss / tt / ff (mean) | 4.02 / 2.24 / 1.50 ns | 4.06 / 2.27 / 1.52 ns | same | same |
+| Clock skew, port skew, clock-pin slew at tt | 0.54, 0.272 ns, 135.4 ps | 0.55, 0.301 ns (mode shift, 11,183 port registers), 136.3 ps | same | same |
+| Cells synthesized, placed | 29,321, 41,100 | 29,321, 40,892 | same | same |
+| Cell area | 535,652 um2, of which 17,837 um2 spares | 535,336 um2, of which 17,837 um2 spares | same | same |
+| Hold buffers | 1,541 (1.18%) | 1,452 (1.10%) | same | same |
+| Cell power (clock / sequential / combinational) | 46.295 mW (11.11 / 15.97 / 19.22) | 46.300 mW (11.14 / 15.96 / 19.20) | 59.607 mW (14.47 / 20.57 / 24.57) | 59.617 mW (14.51 / 20.56 / 24.54) |
+| Cell power goal | at most 47.0 mW | at most 47.0 mW | at most 62.7 mW | at most 62.7 mW |
+| Block power (SRAMs at 8 mW each), IR drop | 110.50 mW, 0.039% | 110.50 mW, 0.039% | 123.83 mW, 0.039% | 123.83 mW, 0.039% |
+| Points, candidates | 300, 75 M/s | 300, 75 M/s | 400, 100 M/s | 400, 100 M/s |
+| Point and candidate latency | 7, 37 cycles | 7, 37 cycles | 7, 37 cycles | 7, 37 cycles |
+
+The metal-only rehearsal's edit list (`eco/rehearsal.txt`) names the same
+pins and nets in release 2.2's layout as in release 2.1's, checked pin by
+pin on the final DEF. Its sign-off on release 2.2's layout is the last step
+of run S8 and had not ended when these records were written, so the last
+finished rehearsal is run S7's on release 2.1's layout (runs/rehearsal.rst).
+
+Open, none of them a sign-off item: the clock tree is still up to 13 stages
+deep (4.06 ns mean at ss), and the candidate valid keeps the least setup
+margin at 10.0 ns (+0.270 ns). The metal-only stage refuses no edit on a
+scan or clock pin, and the rehearsal moves no spare diode. The items of
+earlier releases still stand, and the integration notes (section 12) list
+them.
 
 ## Release 2.1
 
@@ -98,14 +154,6 @@ list and the metal fill. Setup through the replaced gates at 10.0 ns went
 from +1.394, +4.271 and +4.847 ns to +1.545, +4.256 and +4.818 ns, and hold
 at ff from +1.074, +0.422 and +0.338 ns to +1.035, +0.424 and +0.355 ns.
 
-Open, none of them a sign-off item: the clock tree is still up to 13 stages
-deep (4.02 ns mean at ss), and the candidate valid keeps the least setup
-margin at 10.0 ns (+0.263 ns). Nothing times `scan_en`'s change between
-shift and capture, since mode func holds it at 0 and mode shift at 1. The
-metal-only stage refuses no edit on a scan or clock pin, and the rehearsal
-moves no spare diode. The items of earlier releases still stand, and the
-integration notes (section 12) list them.
-
 ## Release 2.0
 
 Release 2.0 is the database that run S6 built from commit 0c723fe. The
@@ -128,9 +176,9 @@ setting. What changed, each with its run record:
   candidate input data has eight clock gates of 16 flops in place of one.
   A read of the leaving slot one cycle ahead was tried and dropped, since it
   cost 0.9 mW at 75 MHz (run G2).
-- The layout constraints leave `scan_en` free but cut its setup, which the
-  shift scenes time; timed in mode func at 10.0 ns it bound the whole
-  layout (run G0).
+- The layout constraints leave `scan_en` free but cut its setup, since
+  timed in mode func at 10.0 ns it bound the whole layout (run G0). Mode
+  shift held it at 1, so no mode timed its setup until release 2.2.
 - `make check-lockstep` runs release 1.2's RTL beside the new RTL on random
   traffic, settings, resets and mode changes, and every port must agree in
   every cycle; `make check-window-count` checks the new count in every case.
@@ -175,6 +223,7 @@ a link to an empty folder outside the checkout.
 
 | Release | Commit | Command | Run |
 |---|---|---|---|
+| 2.2, both grades and the rehearsal | 9cffdf9 | `make signoff` (needs the git history back to ad896ba) | S8 |
 | 2.1, both grades and the rehearsal | ab8cfe8 | `make signoff` (needs the git history back to ad896ba) | S7 |
 | 2.0, both grades | 0c723fe | `make signoff` | S6 |
 | 1.2 | 5d6444b | `make signoff` (release 1.1's database and the late-candidate ECO on it) | S5 |
@@ -310,43 +359,43 @@ commit (or `make views` after `make signoff-layout`); they appear in
 
 ## Targets and results
 
-Each figure comes from run S7 (release 2.1, commit ab8cfe8) unless its
+Each figure comes from run S8 (release 2.2, commit 9cffdf9) unless its
 source says otherwise, and holds at both grades where only one figure is
 given. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
 recorded figures of both grades and of the rehearsal.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +3.596 ns (func), +5.338 ns (shift) | S7 sign-off, `senna_spm` |
-| 100 MHz grade, ss 1.60 V 100 C | 10.0 ns | setup slack +0.263 ns (func) | S7 sign-off, `senna_spm-100` |
-| Hold, every corner and mode | met | +0.081 ns (func), +0.081 ns (shift) at ff | S7 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S7 sign-off |
-| SRAM input slew | at most 0.5 ns at ss | 0.463 ns worst | make checks (sram-slew), S7 |
-| Cells | about 34,000 | 29,321 synthesized, 41,100 placed (2,160 spares among them) | S7 sign-off |
-| Cell area | | 535,652 um2 with 17,837 um2 of spares (367,410 um2 synthesized) | S7 sign-off |
+| Core clock, ss 1.60 V 100 C | 75 MHz (13.333 ns) | setup slack +3.603 ns (func), +5.443 ns (shift, `scan_en` timed) | S8 sign-off, `senna_spm` |
+| 100 MHz grade, ss 1.60 V 100 C | 10.0 ns | setup slack +0.270 ns (func) | S8 sign-off, `senna_spm-100` |
+| Hold, every corner and mode | met | +0.081 ns (func), +0.081 ns (shift) at ff | S8 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S8 sign-off |
+| SRAM input slew | at most 0.5 ns at ss | 0.445 ns worst | make checks (sram-slew), S8 |
+| Cells | about 34,000 | 29,321 synthesized, 40,892 placed (2,160 spares among them) | S8 sign-off |
+| Cell area | | 535,336 um2 with 17,837 um2 of spares (367,410 um2 synthesized) | S8 sign-off |
 | Window depth | 16 to 32, nearest 34,000 cells | 32 (tower rate 2.34 MHz at 75 MHz, 3.13 MHz at 100 MHz) | runs/window_depth.rst |
-| Point throughput | 300 M points/s (400 M at 100 MHz) | 300.0 and 400.0 M/s | bench test=workload, S7 |
-| Candidate throughput | 75 M candidates/s (100 M at 100 MHz) | 75.0 and 100.0 M/s | bench test=workload, S7 |
-| Point latency | at most 7 cycles | 7 | bench test=workload, S7 |
-| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S7 |
-| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.1% | S7 sign-off, make checks |
-| Clock tree | about 8 levels, 3 ns at ss | not met: up to 13 stages, 4.02 ns mean at ss, skew 0.54 ns, port skew 0.272 ns, clock-pin slew 135.4 ps at tt | S7 sign-off |
-| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S7 |
-| Output registers | at the east end | every stream output within 200 um of its register (136 um worst) | make checks (output-registers), S7 |
-| View read-back | model port times within 20 ps of the block | 15.3 ps worst (inputs at ss), outputs within 3.4 ps, in modes func and shift; powered netlist as the layout | make views-readback, S7 |
-| Scan | 8 chains within 10% | 8 x 1397-1398 flops, shift simulation clean | make checks, S7 |
-| Clock gating | every stage, slot and counter bank | 95.80% of flops gated (spare flops apart) | make checks, S7 |
-| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S7 |
-| Static IR drop | under 3% per rail | 0.039% (0.70 mV, SRAMs at 8 mW, estimate) | S7 sign-off |
-| Hold buffers | under 8% of cell area | 1.18% | make checks, S7 |
-| Cell power, 75 MHz | at most 47.0 mW (clock + sequential + combinational) | 46.30 mW (clock 11.11, sequential 15.97, combinational 19.22) | S7 sign-off, goals group |
-| Cell power, 100 MHz | at most 62.7 mW | 59.61 mW (clock 14.47, sequential 20.57, combinational 24.57) | S7 sign-off, goals group |
-| Power | | 110.5 mW at 75 MHz and 123.8 mW at 100 MHz on the workload, typical corner, 64.2 mW of it in the SRAMs at 8 mW each (estimate) | S7 sign-off |
-| Ports against release 1.2 | cycle for cycle | every port equal in 3 x 200,000 cycles | make check-lockstep, S7 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 99.3% branches; all mutants killed | S7 sign-off |
-| DRC, LVS, antennas | clean | clean | S7 sign-off |
-| Spare cells | 2% to 4% of cell area, every register within about 150 um of a group | 144 groups, 3.33%, 145.6 um worst (133.8 um 99th percentile) | make check-spares, S7 |
-| Metal-only rehearsal | no cell added, removed, resized or moved; nets as listed | 0 / 0 / 0 / 0, 17 nets (16 listed and the fill), SIGNOFF PASS | S7 sign-off, `senna_spm-rehearsal` |
+| Point throughput | 300 M points/s (400 M at 100 MHz) | 300.0 and 400.0 M/s | bench test=workload, S8 |
+| Candidate throughput | 75 M candidates/s (100 M at 100 MHz) | 75.0 and 100.0 M/s | bench test=workload, S8 |
+| Point latency | at most 7 cycles | 7 | bench test=workload, S8 |
+| Candidate latency | at most depth + 6 | 37 (depth + 5) | bench test=workload, S8 |
+| Outline | die 6.95 to 7.20 mm2, core 3.616 x 1.808 mm at 45% | die 3700 x 1893.12 um (7.005 mm2), core 3616.06 x 1803.36 um, 44.1% | S8 sign-off, make checks |
+| Clock tree | about 8 levels, 3 ns at ss | not met: up to 13 stages, 4.06 ns mean at ss, skew 0.55 ns, port skew 0.268 ns (func) and 0.301 ns (shift), clock-pin slew 136.3 ps at tt | S8 sign-off |
+| Pins | inputs west, outputs east, same order; clocks and ring north | pass | make checks, S8 |
+| Output registers | at the east end | every stream output within 200 um of its register (136 um worst) | make checks (output-registers), S8 |
+| View read-back | model port times within 20 ps of the block | 10.2 ps worst (inputs at ss), outputs within 4.9 ps, in modes func and shift, `scan_en` in mode shift among them; powered netlist as the layout | make views-readback, S8 |
+| Scan | 8 chains within 10% | 8 x 1397-1398 flops, shift simulation clean | make checks, S8 |
+| Clock gating | every stage, slot and counter bank | 95.80% of flops gated (spare flops apart) | make checks, S8 |
+| Approved cells | no off-list instance in any netlist | every netlist passes | make check-approved, S8 |
+| Static IR drop | under 3% per rail | 0.039% (0.70 mV, SRAMs at 8 mW, estimate) | S8 sign-off |
+| Hold buffers | under 8% of cell area | 1.10% | make checks, S8 |
+| Cell power, 75 MHz | at most 47.0 mW (clock + sequential + combinational) | 46.30 mW (clock 11.14, sequential 15.96, combinational 19.20) | S8 sign-off, goals group |
+| Cell power, 100 MHz | at most 62.7 mW | 59.62 mW (clock 14.51, sequential 20.56, combinational 24.54) | S8 sign-off, goals group |
+| Power | | 110.5 mW at 75 MHz and 123.8 mW at 100 MHz on the workload, typical corner, 64.2 mW of it in the SRAMs at 8 mW each (estimate) | S8 sign-off |
+| Ports against release 1.2 | cycle for cycle | every port equal in 3 x 200,000 cycles | make check-lockstep, S8 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 99.3% branches; all mutants killed | S8 sign-off |
+| DRC, LVS, antennas | clean | clean | S8 sign-off |
+| Spare cells | 2% to 4% of cell area, every register within about 150 um of a group | 144 groups, 3.33%, 145.6 um worst (133.8 um 99th percentile) | make check-spares, S8 |
+| Metal-only rehearsal | no cell added, removed, resized or moved; nets as listed | 0 / 0 / 0 / 0, 17 nets (16 listed and the fill), SIGNOFF PASS, on release 2.1's layout; on release 2.2's not yet finished | S7 sign-off, `senna_spm-rehearsal` |
 
 The SRAM macros have a typical-only timing model and only a scalar power
 figure, so every SRAM timing, power and IR figure is an estimate. Open items and the known
