@@ -20,10 +20,10 @@ most of it in DRC (the kit's deck on two threads), and the two grades ended::
     SIGNOFF PASS senna_spm-100: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 The own checks, the spare check, the read-back of the views and their
-self-tests followed and passed. The RTL checks against release 1.2, the
-paths by class and the metal-only rehearsal with its sign-off come last in
-``make signoff``, and they had not ended when this record was written, so
-it does not show ``make signoff`` exiting 0.
+self-tests followed and passed, and so did the RTL checks against release
+1.2 and the paths by class. The metal-only rehearsal with its sign-off comes
+last in ``make signoff``, and it had not ended when this record was
+written, so the record does not show ``make signoff`` exiting 0.
 
 The record group of each wrote its figures to runs/signoff.csv. The final
 DEF is the same file as that of run Q3 (SHA-256 daa95c8b...), since the flow
@@ -106,3 +106,31 @@ before the run, and the three replaced gates drive the same loads. The
 rehearsal's stage, sign-off, own checks and slack record on this layout had
 not ended when this record was written; the last finished rehearsal is run
 S7's on release 2.1's layout (runs/rehearsal.rst).
+
+4 Paths by class
+================
+
+The worst setup path of each class of the timing plan (specification,
+section 6.3) at ss and the worst hold path of mode func at ff are listed
+below for the 100 MHz grade, from ``make class-paths`` on the parasitics of
+its sign-off run. Times include the clock latency at the launch::
+
+    Setup at ss, constraints/func_100.sdc, parasitics of build/signoff/senna_spm-100
+    window compare      slack +0.665 ns, 15 cells, launch at 5.064 ns, data at 12.692 ns, required 13.357 ns
+    settings to lanes   slack +0.497 ns, 20 cells, launch at 4.801 ns, data at 12.758 ns, required 13.254 ns
+        slowest: _18955_ (or4_1) 1.328, _19348_ (or2_2) 0.798, rebuffer5300 (buf_1) 0.554
+    SRAM read enable    slack +1.523 ns, 18 cells, launch at 4.993 ns, data at 11.980 ns, required 13.504 ns
+    flag-group gates    slack +1.234 ns, 19 cells, launch at 5.009 ns, data at 11.423 ns, required 12.657 ns
+    window input gates  slack +0.270 ns, 3 cells, launch at 10.964 ns, data at 11.806 ns, required 12.076 ns
+        from cand_in_valid to u_window.g_input[7].u_gate.u_cell/GATE
+    counter banks       slack +0.952 ns, 19 cells, launch at 4.996 ns, data at 12.027 ns, required 12.979 ns
+    window output data  slack +1.023 ns, 9 cells, launch at 5.350 ns, data at 11.827 ns, required 12.851 ns
+    Hold at ff
+    whole design        slack +0.081 ns, 0 cells, launch at 1.626 ns, data at 1.627 ns, required 1.546 ns
+
+The worst path at 10.0 ns is still the candidate valid into an input gate
+(design review, H2). Against run S7 the new repair moved the classes inside
+the street: settings to lanes lost 0.21 ns (+0.497 ns, the only class but
+the input gates under 0.5 ns), the window compare 0.13 ns and the window
+output data 0.28 ns, while the flag-group gates gained 0.70 ns and the SRAM
+read enable 0.19 ns. At 13.333 ns every class has 3.333 ns more.

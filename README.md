@@ -24,9 +24,9 @@ sign-off run S8 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout
 of commit 9cffdf9) built the layout and ended in `SIGNOFF PASS senna_spm:
 30 passed` and `SIGNOFF PASS senna_spm-100: 30 passed`, and the own checks,
 self-tests, spare check and read-back of the hand-off views that it ran
-next passed (runs/signoff_s8.rst). Its last steps, the RTL checks against
-release 1.2, the paths by class and the metal-only rehearsal with its
-sign-off, had not ended when these records were written, and the
+next passed, as did the RTL checks against release 1.2 and the paths by
+class (runs/signoff_s8.rst). Its last step, the metal-only rehearsal with
+its sign-off, had not ended when these records were written, and the
 `--release` runs of release 2.2 have not been made.
 
 ## Release 2.2
