@@ -65,17 +65,17 @@ senna_spm-rehearsal,bench_point_latency_cycles,7
 senna_spm-rehearsal,bench_point_rate_mps,400
 senna_spm-rehearsal,bench_window_depth,32
 senna_spm-rehearsal,candidate_latency_over_depth,5
-senna_spm-rehearsal,cell_area_um2,535652
-senna_spm-rehearsal,cell_power_mw,59.6083
+senna_spm-rehearsal,cell_area_um2,535336
+senna_spm-rehearsal,cell_power_mw,59.6183
 senna_spm-rehearsal,core_area_um2,6.52106e+06
 senna_spm-rehearsal,die_area_um2,7.00454e+06
 senna_spm-rehearsal,excepted_endpoints,310
-senna_spm-rehearsal,exceptions,11
-senna_spm-rehearsal,hold_slack_ns,0.081404
+senna_spm-rehearsal,exceptions,10
+senna_spm-rehearsal,hold_slack_ns,0.081161
 senna_spm-rehearsal,max_delays_ns,10
 senna_spm-rehearsal,period_ns,10
-senna_spm-rehearsal,power_mw,123.836
-senna_spm-rehearsal,setup_slack_ns,0.263412
+senna_spm-rehearsal,power_mw,123.832
+senna_spm-rehearsal,setup_slack_ns,0.27007
 senna_spm-rehearsal,synth_cells,29321
-senna_spm-rehearsal,timed_endpoints,52715
-senna_spm-rehearsal,wire_length_um,3.9834e+06
+senna_spm-rehearsal,timed_endpoints,64061
+senna_spm-rehearsal,wire_length_um,3.98481e+06
