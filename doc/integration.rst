@@ -18,16 +18,18 @@ both, and so are the port budgets, which are absolute delays. The chip that
 runs the faster grade gives ``clk`` a 10.0 ns period and uses the 10.0 ns
 constraints, and nothing else changes at the ports.
 
-The block is signed off at both grades as release 2.2: the whole sign-off
-run S8 (``make signoff`` from a clean checkout of commit 9cffdf9) ended in
-``SIGNOFF PASS`` on both configurations and on the metal-only rehearsal,
-and its views were read back. Release 2.2 is release 2.1, which added spare
-cells in the base layers, with ``scan_en`` timed in mode shift, and the
-behaviour at the ports is release 2.0's and release 1.2's, cycle for cycle,
-including the rule for late candidates (Senna-SPM interface, section 4.1).
-The figures below come from run S8, its views and their read-back, unless
-they name another run. The tables of pin loads, clock insertion and port
-times are printed by ``make datasheet-figures``
+The block is signed off at both grades as release 2.2: run S9 (``make
+signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit 6082ec9,
+release 2.2's build commit 9cffdf9 with its run records) ended with ``make
+signoff`` exiting 0 and ``SIGNOFF PASS`` on both configurations and on the
+metal-only rehearsal, each against the release bars, and its views were
+read back. Release 2.2 is release 2.1, which added spare cells in the base
+layers, with ``scan_en`` timed in mode shift, and the behaviour at the ports
+is release 2.0's and release 1.2's, cycle for cycle, including the rule for
+late candidates (Senna-SPM interface, section 4.1). The figures below come
+from run S8, its views and their read-back, which run S9 repeated on the
+same final layout, unless they name another run. The tables of pin loads,
+clock insertion and port times are printed by ``make datasheet-figures``
 (scripts/datasheet_figures.py) from the views, the read-back and the 75 MHz
 sign-off timing, and are the same with either grade's sign-off run.
 

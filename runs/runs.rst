@@ -153,8 +153,16 @@ Q3     9cffdf9   routed, sign-off at  +3.603    0      +0.081    0           cle
                  75 MHz (FAIL:
                  record)
 S8     9cffdf9   routed, sign-off     +0.270    0      +0.081    0           clean  535,336      runs/signoff_s8.rst
-                 of both grades and
-                 the rehearsal
+                 of both grades
+                 (ended in the
+                 rehearsal's sign-
+                 off)
+S8R    9cffdf9   S8's rehearsal,      +0.270    0      +0.081    0           clean  535,336      runs/signoff_s9.rst
+                 sign-off
+S9     6082ec9   routed, release      +0.270    0      +0.081    0           clean  535,336      runs/signoff_s9.rst
+                 sign-off of both
+                 grades and the
+                 rehearsal
 =====  ========  ===================  ========  =====  ========  ==========  =====  ===========  =================================
 
 Runs F1 to F6 are on the frozen outline. The setup and hold figures of
@@ -200,5 +208,7 @@ checkout, whose setup is the worst at 10.0 ns.
 Runs Q1 to Q3 time ``scan_en`` in mode shift (runs/scan_en_timing.rst), at
 13.333 ns: Q1 reads release 2.1's layout with the new constraints, and Q2
 and Q3 build new layouts, Q3 with the port buffers kept. Run S8 is release
-2.2's make signoff from a clean checkout, whose setup is the worst at
-10.0 ns.
+2.2's make signoff from a clean checkout with --record, whose setup is the
+worst at 10.0 ns; it was ended during the rehearsal's sign-off, its last
+step. Run S8R is that sign-off on S8's build folder, and run S9 is release
+2.2's make signoff from a clean checkout with --release (runs/signoff_s9.rst).

@@ -78,4 +78,5 @@ endpoints against 52,715 (the scan and test enables)::
 
 Run S8 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
 commit 9cffdf9 with an empty build folder, which builds release 2.2. Its
-record is runs/signoff_s8.rst.
+record is runs/signoff_s8.rst, and release 2.2's release run, run S9, is
+recorded in runs/signoff_s9.rst.

@@ -1,6 +1,6 @@
-====================================================================
-Run S8: whole sign-off of release 2.2, both grades and the rehearsal
-====================================================================
+===================================================
+Run S8: sign-off of release 2.2, both grades
+===================================================
 
 1 Run
 =====
@@ -21,9 +21,11 @@ most of it in DRC (the kit's deck on two threads), and the two grades ended::
 
 The own checks, the spare check, the read-back of the views and their
 self-tests followed and passed, and so did the RTL checks against release
-1.2 and the paths by class. The metal-only rehearsal with its sign-off comes
-last in ``make signoff``, and it had not ended when this record was
-written, so the record does not show ``make signoff`` exiting 0.
+1.2 and the paths by class. Of the last step, the metal-only rehearsal, the
+stage finished, but its sign-off was still running when the run was ended,
+so run S8 does not show ``make signoff`` exiting 0. The rehearsal's sign-off
+on this build folder is run S8R, and the whole release run of release 2.2
+is run S9 (runs/signoff_s9.rst).
 
 The record group of each wrote its figures to runs/signoff.csv. The final
 DEF is the same file as that of run Q3 (SHA-256 daa95c8b...), since the flow
@@ -102,10 +104,10 @@ which the block's own timing matches within 1.1 ps.
 
 The edit list ``eco/rehearsal.txt`` names the same pins and nets in this
 layout as in release 2.1's, which was checked pin by pin on the final DEF
-before the run, and the three replaced gates drive the same loads. The
-rehearsal's stage, sign-off, own checks and slack record on this layout had
-not ended when this record was written; the last finished rehearsal is run
-S7's on release 2.1's layout (runs/rehearsal.rst).
+before the run, and the three replaced gates drive the same loads. Run S8
+ended during the rehearsal's sign-off, before the own checks on the
+rehearsal's layout and its slack record. Runs S8R and S9 finished them
+(runs/signoff_s9.rst, runs/rehearsal.rst).
 
 4 Paths by class
 ================

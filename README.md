@@ -19,24 +19,25 @@ The grades are listed below.
 
 ![Routed layout](runs/routed.png)
 
-The block is **signed off at both grades** as release 2.2. The whole
-sign-off run S8 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of commit 9cffdf9) built the layout and ended in `SIGNOFF PASS senna_spm:
-30 passed` and `SIGNOFF PASS senna_spm-100: 30 passed`, and the own checks,
-self-tests, spare check and read-back of the hand-off views that it ran
-next passed, as did the RTL checks against release 1.2 and the paths by
-class (runs/signoff_s8.rst). Its last step, the metal-only rehearsal with
-its sign-off, had not ended when these records were written, and the
-`--release` runs of release 2.2 have not been made.
+The block is **signed off at both grades** as release 2.2. Run S9, `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 6082ec9
+(release 2.2's build commit 9cffdf9 with its run records), built the layout
+and exited 0: the sign-off of each grade and of the metal-only rehearsal
+ended in `SIGNOFF PASS` against the release bars (`senna_spm: 31 passed`,
+`senna_spm-100: 31 passed`, `senna_spm-rehearsal: 32 passed`), and the own
+checks, self-tests, spare check, read-back of the hand-off views, RTL checks
+against release 1.2 and paths by class that it ran passed
+(runs/signoff_s9.rst).
 
 ## Release 2.2
 
 Release 2.2 times `scan_en` in mode shift. Up to release 2.1 mode shift
 held it at 1 and mode func at 0, so no mode timed its change between shift
-and capture and no model had its setup. It is the database that run S8
-built from commit 9cffdf9. The behaviour at the ports is release 2.1's,
-cycle for cycle, at both grades, and the testbench is the locked one. What
-changed, each with its run record (runs/scan_en_timing.rst):
+and capture and no model had its setup. It is the database that run S9
+built, the same final DEF as run S8's from commit 9cffdf9. The behaviour at
+the ports is release 2.1's, cycle for cycle, at both grades, and the
+testbench is the locked one. What changed, each with its run record
+(runs/scan_en_timing.rst):
 
 - `constraints/shift.sdc` gives `scan_en` no case value, so its change is
   timed as data against the 20 ns input budget of mode shift, in the flow's
@@ -53,7 +54,9 @@ changed, each with its run record (runs/scan_en_timing.rst):
   and the specification's remedy for a silent lane (section 2.5).
 
 The figures of release 2.2 at both grades are listed below against release
-2.1, each from its whole sign-off run.
+2.1, each from its whole sign-off run: for release 2.2, run S8's, which
+run S9 repeated on the same final layout, each recorded figure equal
+(runs/signoff_s9.rst).
 
 | Figure | Release 2.1 (S7), 75 MHz | Release 2.2 (S8), 75 MHz | Release 2.1 (S7), 100 MHz | Release 2.2 (S8), 100 MHz |
 |---|---|---|---|---|
@@ -73,11 +76,14 @@ The figures of release 2.2 at both grades are listed below against release
 | Points, candidates | 300, 75 M/s | 300, 75 M/s | 400, 100 M/s | 400, 100 M/s |
 | Point and candidate latency | 7, 37 cycles | 7, 37 cycles | 7, 37 cycles | 7, 37 cycles |
 
-The metal-only rehearsal's edit list (`eco/rehearsal.txt`) names the same
-pins and nets in release 2.2's layout as in release 2.1's, checked pin by
-pin on the final DEF. Its sign-off on release 2.2's layout is the last step
-of run S8 and had not ended when these records were written, so the last
-finished rehearsal is run S7's on release 2.1's layout (runs/rehearsal.rst).
+The metal-only rehearsal's edit list (`eco/rehearsal.txt`) fits release
+2.2's layout as it stands: it names the same pins and nets as in release
+2.1's, and replaces the same three gates by spares. On release 2.2's layout
+run S9 signed it off against the release bars: no cell added, removed,
+resized or moved, 17 nets rerouted (16 listed and the fill) against a
+ceiling of 17, and the own checks on its layout passed. The lane's path through its spare lost
+0.036 ns of setup at 10.0 ns, where on release 2.1's layout it gained
+0.15 ns (runs/rehearsal.rst).
 
 Open, none of them a sign-off item: the clock tree is still up to 13 stages
 deep (4.06 ns mean at ss), and the candidate valid keeps the least setup
@@ -223,7 +229,7 @@ a link to an empty folder outside the checkout.
 
 | Release | Commit | Command | Run |
 |---|---|---|---|
-| 2.2, both grades and the rehearsal | 9cffdf9 | `make signoff` (needs the git history back to ad896ba) | S8 |
+| 2.2, both grades and the rehearsal | 6082ec9 (build commit 9cffdf9 with its records) | `make signoff`, in run S9 with `SIGNOFF_ARGS=--release` (needs the git history back to ad896ba) | S9 |
 | 2.1, both grades and the rehearsal | ab8cfe8 | `make signoff` (needs the git history back to ad896ba) | S7 |
 | 2.0, both grades | 0c723fe | `make signoff` | S6 |
 | 1.2 | 5d6444b | `make signoff` (release 1.1's database and the late-candidate ECO on it) | S5 |
@@ -359,9 +365,9 @@ commit (or `make views` after `make signoff-layout`); they appear in
 
 ## Targets and results
 
-Each figure comes from run S8 (release 2.2, commit 9cffdf9) unless its
-source says otherwise, and holds at both grades where only one figure is
-given. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
+Each figure comes from run S8 (release 2.2, commit 9cffdf9), which run S9
+repeated on the same final layout, unless its source says otherwise, and
+holds at both grades where only one figure is given. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
 recorded figures of both grades and of the rehearsal.
 
 | Target | Specification | Measured | Source |
@@ -395,7 +401,7 @@ recorded figures of both grades and of the rehearsal.
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 99.3% branches; all mutants killed | S8 sign-off |
 | DRC, LVS, antennas | clean | clean | S8 sign-off |
 | Spare cells | 2% to 4% of cell area, every register within about 150 um of a group | 144 groups, 3.33%, 145.6 um worst (133.8 um 99th percentile) | make check-spares, S8 |
-| Metal-only rehearsal | no cell added, removed, resized or moved; nets as listed | 0 / 0 / 0 / 0, 17 nets (16 listed and the fill), SIGNOFF PASS, on release 2.1's layout; on release 2.2's not yet finished | S7 sign-off, `senna_spm-rehearsal` |
+| Metal-only rehearsal | no cell added, removed, resized or moved; nets as listed | 0 / 0 / 0 / 0, 17 nets (16 listed and the fill), SIGNOFF PASS | S9 sign-off, `senna_spm-rehearsal` |
 
 The SRAM macros have a typical-only timing model and only a scalar power
 figure, so every SRAM timing, power and IR figure is an estimate. Open items and the known
